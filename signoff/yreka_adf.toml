@@ -1,0 +1,36 @@
+# Yreka-ADF top level: implementation side of the sign-off configuration
+include = "signoff/yreka_adf.limits.toml"
+design = "design.json"
+patience = 4
+
+# both clocks come from one source and rise together
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/yreka_adf/1_synth.v"
+odb = "build/yreka_adf/6_final.odb"
+gds = "build/yreka_adf/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/yreka_adf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yreka_adf.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+[[macro]]
+name = "adf_bank"
+lef = "build/adf_bank/abstract/adf_bank.lef"
+gds = "build/adf_bank/6_final.gds"
+lib = { slow = "build/adf_bank/abstract/adf_bank_SS.lib", typical = "build/adf_bank/abstract/adf_bank_TT.lib", fast = "build/adf_bank/abstract/adf_bank_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the flow after synthesis"
