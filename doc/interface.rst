@@ -337,7 +337,7 @@ Top registers
      - Name
      - Access
      - Meaning
-   * - 0x0000 + 4t
+   * - 0x0000 + 4 * t
      - OVERHEAD[t]
      - RW
      - Overhead word of table t, t = 0 to 15.
@@ -374,11 +374,11 @@ window:
      - Name
      - Access
      - Meaning
-   * - 0x000 + 0x40f + 4w
+   * - 0x40 * f + 4 * w
      - FORMAT[f][w]
      - RW
      - Word w (0 to 9) of format f (0 to 3): format bits ``[32w+31:32w]``.
-   * - 0x100 + 4w
+   * - 0x100 + 4 * w
      - STAGE[w]
      - RW
      - Row staging buffer, word w (0 to 3): row bits ``[32w+31:32w]``.
@@ -386,7 +386,7 @@ window:
      - ROW_CMD
      - WO
      - Bits 9:0 bank row, bit 16: 1 writes STAGE to the row, 0 reads the row into READBACK.
-   * - 0x300 + 4w
+   * - 0x300 + 4 * w
      - READBACK[w]
      - RO
      - Row bits ``[32w+31:32w]`` of the last row read.

@@ -1,0 +1,118 @@
+Yreka-ADF design review
+=======================
+
+The plan of the block was reviewed against the requirements before any design work, by reviewers
+who had no part in it. Each finding was shown with a concrete failing case, and the plan was fixed
+before the specification was written, so the specification already carries every fix below. The
+last column is filled in as the covering runs land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 26 24 24 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - high
+     - The overhead words, format maps and staging buffers sit behind clock gates that open only
+       on a write, and resets are synchronous. A core reset without a write never clocks them, so
+       an enabled table stays enabled and a hit after reset returns data with ``op_error`` low. At
+       power-up the words stay X.
+     - Every clock gate's enable includes its domain's reset.
+     - Bench run r1: a core reset alone in mid-traffic with tables enabled, then a hit on each
+       formerly enabled table gives no bytes and ``op_error``. Four-state reset simulation.
+     - not yet run
+   * - R2
+     - high
+     - A configuration reset alone drops the request while the core side still holds a queued row
+       write. The first access after the reset raises the request again and the late acknowledge
+       of the old write answers it, so a status read returns stale data with OKAY, or an overhead
+       write is lost.
+     - The core side shows a busy level from taking a request until its acknowledge falls. After a
+       configuration reset the slave holds every READY low until that level is low. The access in
+       flight completes without an AXI response.
+     - Bench run r2: a configuration reset while a row write waits for an idle slot, then a status
+       read and an overhead write in the first cycle after the reset.
+     - not yet run
+   * - R3
+     - medium
+     - A row access waits for a cycle in which its bank has no lookup. Under the sustained
+       workload every bank is read every cycle, so that access and every later one wait forever.
+     - A row access that finds no idle slot within 4,096 core cycles ends with SLVERR, leaves the
+       row unchanged and sets STATUS bit 4.
+     - Bench run r3: a row write during the all-banks workload ends with SLVERR after the limit,
+       the row is unchanged, the bit is set, and the next access works.
+     - not yet run
+   * - R4
+     - medium
+     - The kit's flow lists SDF scan flops and ICG clock gates as don't-use, and the technology
+       set-up may only remove or tighten, yet the plan uses both.
+     - No change of structure. The project's own don't-use list, scripted from the kit's Liberty,
+       keeps them out of synthesis and repair. Only the scan stage and the clock-gate wrapper place
+       them, so the set-up removes cells and adds none.
+     - First synthesis: no SDF or ICG cell outside the clock-gate wrapper. Scan shift simulation
+       through every chain. Floorplan and scan check in CI.
+     - not yet run
+   * - R5
+     - medium
+     - The kit's SRAM model ORs each write into the old row. A row written as all ones and
+       rewritten with one bit set still reads all ones. The model also gives X on the read data of
+       the three SRAMs not read.
+     - The project's own model of the macro overwrites, keeps the kit's pins and is the only one
+       simulated. Read data is chosen by a registered SRAM index and never ORed.
+     - Bench run r5: a row rewritten with fewer ones, then a lookup and a read-back. Gate-level
+       runs in sign-off.
+     - not yet run
+   * - R6
+     - medium
+     - Decoding the format in stage 5 and carrying 1,088 one-hot selects through stages 5 and 6
+       gives a bank about 4,600 flops, more than four chains of 1,000 hold, and costs about
+       560 um2 of the bank's 5,660 um2 of placeable area.
+     - The 320 encoded bits are carried and decoded inside stage 7. The bank's scan width is fixed
+       from the first synthesis so that no chain exceeds 1,000 flops.
+     - First synthesis cell and flop counts per bank. Scan shift simulation through every chain.
+       Chain lengths in the floorplan and scan check.
+     - not yet run
+   * - R7
+     - medium
+     - A bank with no lookup row in a packet's slot, or one that serves an AXI row read there,
+       still drives its last format's valids and the row it read, so the OR merge corrupts the
+       packet and raises a false collision.
+     - A request-valid bit travels from request select to the slice, and a slice drives zero
+       unless it holds a lookup row.
+     - Bench run r7: packets that leave banks idle while those banks serve AXI row reads. The bytes
+       match the model and ``op_error`` stays low.
+     - not yet run
+   * - R8
+     - medium
+     - The single merge stage carried the westmost slice about 470 um through four OR columns,
+       the per-slot collision update and a 64-slot OR into ``op_error``, about 640 ps at SS against
+       545 ps outside the bank.
+     - The merge takes two stages, the merged bus and collision flags registered near the east
+       end, then ``op_error`` and the port registers. Latency is nine. The bank's ``xb_`` outputs
+       get 75% of the period outside.
+     - Placed timing at SS in the trial runs. The bench latency figure, held to nine by the
+       limits.
+     - not yet run
+   * - R9
+     - medium (reported high)
+     - The header vector and ``op_`` segment figures left out clock-to-output and setup at SS
+       (about 100 and 40 ps), so the middle segment has about 740 ps and not 830. The reviewer
+       also charged the tree's delay to the east end against the output budgets.
+     - Figures corrected. Port budgets count from the mean clock arrival at the port registers,
+       so the tree's delay is not charged, but every port register must sit within 30 ps of that
+       mean.
+     - Placed timing at SS in the trial runs. Sign-off slack and clock checks on the first full
+       run.
+     - not yet run
+   * - R10
+     - low
+     - Two 98 um bank rows, a 100 um spine and two edge channels give 304 to 308 um, not the 300 um
+       first stated.
+     - The die is stated as about 510 x 305 um (1.67:1).
+     - Floorplan script and the die area at RTL freeze.
+     - not yet run
