@@ -490,8 +490,8 @@ is low and the other scan inputs are ignored.
 Bank ports
 ----------
 
-``adf_bank`` has all its pins on the edge that faces the spine. Its inputs ``req_*`` and
-``cfg_*`` are registered at the pins, and its outputs ``xb_*``, ``cfg_rdata``, ``cfg_ack`` and
+``adf_bank`` has all its pins on the edge that faces the spine. Its inputs ``req_*``,
+``cfg_*``, ``bank_id`` and ``bank_rst_n`` are registered at the pins, and its outputs ``xb_*``, ``cfg_rdata``, ``cfg_ack`` and
 ``cfg_error`` come straight from registers.
 
 .. list-table::
@@ -566,7 +566,7 @@ The bank serves result j when ``k = (bank_id - base_bank_j) mod NUM_BANKS`` is b
 ``2^size_j`` and ``req_valid[j]`` is set. It takes the lowest such j, which applies the conflict
 rule above. Requests presented at the bank's pins in cycle t are on ``xb_`` in cycle t + 5.
 ``bank_rst_n`` is registered once inside the bank, so ``bank_rst_n`` presented low in cycle t
-resets the bank's flops at edge t + 2. The top drives ``bank_rst_n`` from a register behind its
+resets the bank's flops at edge t + 2, and ``xb_`` is zero from cycle t + 3. The top drives ``bank_rst_n`` from a register behind its
 own core reset port register. Only the bank whose ``bank_id`` equals ``cfg_bank`` answers a ``cfg_valid``.
 The top sends a new access only after the previous one is acknowledged, and only to addresses
 that the map lists.
