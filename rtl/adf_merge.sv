@@ -1,0 +1,76 @@
+// Operand merge: the banks' slices ORed onto the operand bus.
+// The packet's valid and error bits wait in the top while its rows are read in the
+// banks, and meet the slices at stage 8. There the slices are ORed and every slot that
+// two or more banks drive is flagged. Stage 9 folds the flags and the packet's errors
+// into op_error and holds the causes for the status register.
+module adf_merge
+  import adf_pkg::*;
+(
+  input  logic                           core_clk,
+  input  logic                           rst_n,
+  input  logic                           packet_valid,
+  input  logic [2:0]                     packet_error,
+  input  logic [NUM_BANKS*SLOTS*8-1:0]   xb_data,
+  input  logic [NUM_BANKS*SLOTS-1:0]     xb_byte_valid,
+  output logic                           op_valid,
+  output logic [SLOTS*8-1:0]             op_data,
+  output logic [SLOTS-1:0]               op_byte_valid,
+  output logic                           op_error,
+  output logic [3:0]                     op_cause
+);
+
+  localparam int DELAY_STAGES = 4;
+
+  // stages 4 to 7: packet state beside the banks
+  logic [DELAY_STAGES-1:0]      valid_delay;
+  logic [DELAY_STAGES-1:0][2:0] error_delay;
+
+  always_ff @(posedge core_clk) begin
+    valid_delay <= rst_n ? {valid_delay[DELAY_STAGES-2:0], packet_valid} : '0;
+    error_delay <= rst_n ? {error_delay[DELAY_STAGES-2:0], packet_error} : '0;
+  end
+
+  // stage 8: OR of the slices and slot collisions
+  logic [SLOTS*8-1:0] merged_data;
+  logic [SLOTS-1:0]   merged_valid;
+  logic [SLOTS-1:0]   collision;
+
+  always_comb begin
+    merged_data = '0;
+    merged_valid = '0;
+    collision = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      merged_data = merged_data | xb_data[SLOTS*8*b +: SLOTS*8];
+      collision = collision | (merged_valid & xb_byte_valid[SLOTS*b +: SLOTS]);
+      merged_valid = merged_valid | xb_byte_valid[SLOTS*b +: SLOTS];
+    end
+  end
+
+  logic [SLOTS*8-1:0] merge_data;
+  logic [SLOTS-1:0]   merge_valid;
+  logic [SLOTS-1:0]   merge_collision;
+  logic               merge_packet_valid;
+  logic [2:0]         merge_packet_error;
+
+  always_ff @(posedge core_clk) begin
+    merge_data <= merged_data;
+    merge_valid <= merged_valid;
+    merge_collision <= collision;
+    merge_packet_valid <= rst_n & valid_delay[DELAY_STAGES-1];
+    merge_packet_error <= rst_n ? error_delay[DELAY_STAGES-1] : 3'b000;
+  end
+
+  // stage 9: east port registers
+  logic [3:0] cause;
+
+  assign cause = {|merge_collision, merge_packet_error};
+
+  always_ff @(posedge core_clk) begin
+    op_data <= merge_data;
+    op_byte_valid <= merge_valid;
+    op_valid <= rst_n & merge_packet_valid;
+    op_error <= rst_n & (|cause);
+    op_cause <= rst_n ? cause : 4'b0000;
+  end
+
+endmodule

@@ -1,0 +1,2192 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of yreka_adf
+module yreka_adf_tb;
+
+  import adf_model_pkg::*;
+
+  localparam int LATENCY = 9;
+  localparam int RING = 16;
+  localparam int HISTORY = 512;
+  localparam int SCAN_CHAINS = 40;
+  localparam int HV_BITS = 1280;
+
+  // design ports
+  logic                   core_clk;
+  logic                   cfg_clk;
+  logic                   core_rst_n;
+  logic                   cfg_rst_n;
+  logic                   mr_valid;
+  logic [3:0]             mr_hit;
+  logic [79:0]            mr_ptr;
+  logic [15:0]            mr_table;
+  logic [HV_BITS-1:0]     hv_in;
+  logic [HV_BITS-1:0]     hv_out;
+  logic                   s_axi_awvalid;
+  logic                   s_axi_awready;
+  logic [15:0]            s_axi_awaddr;
+  logic                   s_axi_wvalid;
+  logic                   s_axi_wready;
+  logic [31:0]            s_axi_wdata;
+  logic [3:0]             s_axi_wstrb;
+  logic                   s_axi_bvalid;
+  logic                   s_axi_bready;
+  logic [1:0]             s_axi_bresp;
+  logic                   s_axi_arvalid;
+  logic                   s_axi_arready;
+  logic [15:0]            s_axi_araddr;
+  logic                   s_axi_rvalid;
+  logic                   s_axi_rready;
+  logic [31:0]            s_axi_rdata;
+  logic [1:0]             s_axi_rresp;
+  logic                   op_valid;
+  logic [511:0]           op_data;
+  logic [63:0]            op_byte_valid;
+  logic                   op_error;
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  yreka_adf dut (
+    .core_clk      (core_clk),
+    .cfg_clk       (cfg_clk),
+    .core_rst_n    (core_rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .mr_valid      (mr_valid),
+    .mr_hit        (mr_hit),
+    .mr_ptr        (mr_ptr),
+    .mr_table      (mr_table),
+    .hv_in         (hv_in),
+    .hv_out        (hv_out),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .op_valid      (op_valid),
+    .op_data       (op_data),
+    .op_byte_valid (op_byte_valid),
+    .op_error      (op_error),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run settings
+  string       test_name;
+  real         period_ns;
+  real         high_ns;
+  int unsigned seed;
+  int          cycle_limit;
+
+  // Both clocks come from this one process, so a cfg_clk edge and the core_clk edge it rides on
+  // fall in the same time step.
+  initial begin
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      cfg_clk = ~cfg_clk;
+      core_clk = 1'b1;
+      #(high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  // bench state
+  int          cycle;
+  int          failures;
+  logic        finished;
+  logic [31:0] random_state;
+
+  function automatic void fail(string message);
+    failures = failures + 1;
+    if (failures <= 25) begin
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    end
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    logic [31:0] x;
+    x = random_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state = x;
+    return x;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  function automatic logic [127:0] random_row();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  //--------------------------------------------------------------------------------------------
+  // Reference model, and a second copy while a configuration access is in flight
+
+  adf_model model;
+  adf_model pending;
+  int       pending_start;
+  int       pending_commit;
+  logic     pending_commit_set;
+
+  function automatic void commit_pending();
+    if (pending != null && pending_commit_set && cycle >= pending_commit) begin
+      model = pending;
+      pending = null;
+      pending_commit_set = 1'b0;
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------------------------
+  // Resets
+
+  logic core_reset_want;
+  logic cfg_reset_want;
+  logic core_reset_seen;
+  logic core_reset_active;
+  int   core_reset_start;
+  int   core_reset_end;
+  logic cfg_reset_seen;
+  logic cfg_reset_active;
+  int   cfg_reset_start;
+  int   cfg_reset_end;
+  logic power_up_done;
+
+  //--------------------------------------------------------------------------------------------
+  // Operand scoreboard
+
+  typedef enum logic [1:0] {
+    EXPECT_NONE,
+    EXPECT_QUIET,
+    EXPECT_PACKET
+  } expect_kind_t;
+
+  expect_kind_t expect_kind [RING];
+  packet_t      expect_first [RING];
+  packet_t      expect_second [RING];
+  logic         expect_either [RING];
+  int           expect_presented [RING];
+
+  int           in_flight [$];
+  int           max_latency;
+  logic [4:0]   status_history [HISTORY];
+  logic [31:0]  count_history [HISTORY];
+  logic         error_shown [HISTORY];
+  logic [HV_BITS-1:0] hv_history [4];
+  int           hv_judge_from;
+
+  // workload figures
+  int           measure_from;
+  int           measure_to;
+  int           measured_sets;
+  int           measured_rows;
+
+  function automatic logic packet_matches(packet_t packet);
+    return op_valid === packet.valid && op_error === packet.error
+           && op_byte_valid === packet.byte_valid && op_data === packet.data;
+  endfunction
+
+  function automatic void report_packet(packet_t packet, int presented);
+    int shown;
+    shown = 0;
+    fail($sformatf("packet presented in cycle %0d: op_valid %b op_error %b, expected %b %b (causes %b)",
+                   presented, op_valid, op_error, packet.valid, packet.error, packet.causes));
+    for (int s = 0; s < SLOTS && shown < 4; s++) begin
+      if (op_byte_valid[s] !== packet.byte_valid[s] || op_data[8*s +: 8] !== packet.data[8*s +: 8]) begin
+        shown = shown + 1;
+        $display("      slot %0d: valid %b data %h, expected %b %h", s, op_byte_valid[s],
+                 op_data[8*s +: 8], packet.byte_valid[s], packet.data[8*s +: 8]);
+      end
+    end
+  endfunction
+
+  function automatic void check_operands();
+    int      slot;
+    logic    in_reset;
+    logic    reset_started;
+    packet_t packet;
+    logic    matched;
+
+    slot = cycle % RING;
+    reset_started = core_reset_seen && cycle > core_reset_start
+                    && (core_reset_active || cycle <= core_reset_end);
+    in_reset = core_reset_seen && cycle >= core_reset_start + 2
+               && (core_reset_active || cycle <= core_reset_end);
+    packet = '0;
+    matched = 1'b0;
+
+    if (in_reset) begin
+      if (op_valid !== 1'b0 || op_error !== 1'b0) begin
+        fail($sformatf("op_valid %b op_error %b in core reset", op_valid, op_error));
+      end
+    end else begin
+      case (expect_kind[slot])
+        EXPECT_QUIET: begin
+          if (op_valid !== 1'b0 || op_error !== 1'b0 || op_data !== '0 || op_byte_valid !== '0) begin
+            fail($sformatf("idle slot (from cycle %0d) shows op_valid %b op_error %b, %0d byte valids",
+                           expect_presented[slot], op_valid, op_error, $countones(op_byte_valid)));
+          end
+        end
+        EXPECT_PACKET: begin
+          if (packet_matches(expect_first[slot])) begin
+            packet = expect_first[slot];
+            matched = 1'b1;
+          end else if (expect_either[slot] && packet_matches(expect_second[slot])) begin
+            packet = expect_second[slot];
+            matched = 1'b1;
+          end else begin
+            report_packet(expect_first[slot], expect_presented[slot]);
+            packet = expect_first[slot];
+          end
+          if (!reset_started) begin
+            model.account(packet);
+            if (pending != null) begin
+              pending.account(packet);
+            end
+          end
+          if (matched && cycle >= measure_from && cycle < measure_to) begin
+            measured_sets = measured_sets + 1;
+            measured_rows = measured_rows + int'(packet.rows_read);
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // latency, matched in order of presentation
+      if (op_valid === 1'b1 && power_up_done) begin
+        if (in_flight.size() == 0) begin
+          fail("op_valid with no packet in flight");
+        end else begin
+          int latency;
+          latency = cycle - in_flight.pop_front();
+          if (latency > max_latency) begin
+            max_latency = latency;
+          end
+        end
+      end
+    end
+    expect_kind[slot] = EXPECT_NONE;
+
+    error_shown[cycle % HISTORY] = op_valid === 1'b1 && op_error === 1'b1;
+    status_history[(cycle + 1) % HISTORY] = model.status;
+    count_history[(cycle + 1) % HISTORY] = model.error_count;
+  endfunction
+
+  function automatic void check_header();
+    if (power_up_done && cycle >= hv_judge_from && hv_out !== hv_history[(cycle - 2) % 4]) begin
+      fail("hv_out differs from hv_in of two cycles before");
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------------------------
+  // Lookup traffic
+
+  typedef enum logic [1:0] {
+    TRAFFIC_IDLE,
+    TRAFFIC_SCRIPT,
+    TRAFFIC_GENERATED,
+    TRAFFIC_RANDOM
+  } traffic_mode_t;
+
+  traffic_mode_t traffic_mode;
+  lookup_t       script [$];
+
+  // generator settings per result
+  int gen_valid_percent;
+  int gen_hit_percent [RESULTS];
+  int gen_table [RESULTS];
+  int gen_ptr_base [RESULTS];
+  int gen_ptr_span [RESULTS];
+  int gen_error_percent [RESULTS];
+
+  // random run: tables that can be looked up and how
+  int random_ptr_base [TABLES];
+  int random_ptr_span [TABLES];
+
+  function automatic lookup_t idle_set();
+    lookup_t     set;
+    logic [31:0] noise;
+    noise = random_word();
+    set.valid = 1'b0;
+    set.hit = noise[3:0];
+    set.table_id = noise[31:16];
+    noise = random_word();
+    set.ptr = {noise[15:0], random_word(), random_word()};
+    return set;
+  endfunction
+
+  // one hit, with the other results missing and carrying noise
+  function automatic lookup_t single(int result, int table_index, int ptr);
+    lookup_t set;
+    set = idle_set();
+    set.valid = 1'b1;
+    set.hit = '0;
+    set.hit[result] = 1'b1;
+    set.ptr[20*result +: 20] = 20'(ptr);
+    set.table_id[4*result +: 4] = 4'(table_index);
+    return set;
+  endfunction
+
+  function automatic lookup_t add_hit(lookup_t set, int result, int table_index, int ptr);
+    set.hit[result] = 1'b1;
+    set.ptr[20*result +: 20] = 20'(ptr);
+    set.table_id[4*result +: 4] = 4'(table_index);
+    return set;
+  endfunction
+
+  function automatic lookup_t generated_set();
+    lookup_t set;
+    set = idle_set();
+    set.valid = random_below(100) < gen_valid_percent;
+    set.hit = '0;
+    for (int j = 0; j < RESULTS; j++) begin
+      if (random_below(100) < gen_hit_percent[j]) begin
+        int ptr;
+        ptr = gen_ptr_base[j] + random_below(gen_ptr_span[j]);
+        if (random_below(100) < gen_error_percent[j]) begin
+          ptr = gen_ptr_base[j] + gen_ptr_span[j];
+        end
+        set = add_hit(set, j, gen_table[j], ptr);
+      end
+    end
+    return set;
+  endfunction
+
+  function automatic lookup_t random_set();
+    lookup_t set;
+    set = idle_set();
+    set.valid = random_below(100) < 90;
+    set.hit = '0;
+    for (int j = 0; j < RESULTS; j++) begin
+      if (random_below(100) < 60) begin
+        int table_index;
+        int ptr;
+        table_index = random_below(TABLES);
+        if (random_ptr_span[table_index] > 0 && random_below(100) < 85) begin
+          ptr = random_ptr_base[table_index] + random_below(random_ptr_span[table_index]);
+        end else begin
+          ptr = int'(random_word()[19:0]);
+        end
+        set = add_hit(set, j, table_index, ptr);
+      end
+    end
+    return set;
+  endfunction
+
+  function automatic void present_lookup();
+    lookup_t set;
+    int      slot;
+
+    case (traffic_mode)
+      TRAFFIC_SCRIPT: set = script.size() > 0 ? script.pop_front() : idle_set();
+      TRAFFIC_GENERATED: set = generated_set();
+      TRAFFIC_RANDOM: set = random_set();
+      default: set = idle_set();
+    endcase
+    mr_valid = set.valid;
+    mr_hit = set.hit;
+    mr_ptr = set.ptr;
+    mr_table = set.table_id;
+
+    slot = (cycle + LATENCY) % RING;
+    expect_presented[slot] = cycle;
+    expect_either[slot] = 1'b0;
+    if (core_rst_n !== 1'b1 || (core_reset_seen && cycle == core_reset_end) || !set.valid) begin
+      expect_kind[slot] = EXPECT_QUIET;
+      return;
+    end
+    expect_kind[slot] = EXPECT_PACKET;
+    expect_first[slot] = model.lookup(set);
+    if (pending != null && cycle >= pending_start) begin
+      expect_second[slot] = pending.lookup(set);
+      expect_either[slot] = 1'b1;
+    end
+    if (expect_first[slot].unknown_row || (expect_either[slot] && expect_second[slot].unknown_row)) begin
+      fail($sformatf("the bench looks up a row that it never wrote (hits %b, tables %h, pointers %h)",
+                     set.hit, set.table_id, set.ptr));
+    end
+    in_flight.push_back(cycle);
+  endfunction
+
+  function automatic void drive_header();
+    for (int w = 0; w < HV_BITS / 32; w++) begin
+      hv_in[32*w +: 32] = random_word();
+    end
+    hv_history[cycle % 4] = hv_in;
+    scan_in[31:0] = random_word();
+    scan_in[SCAN_CHAINS-1:32] = random_word();
+  endfunction
+
+  //--------------------------------------------------------------------------------------------
+  // AXI4-Lite master
+
+  class axi_op;
+    logic        write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    int          aw_delay;
+    int          w_delay;
+    int          ready_delay;
+    logic        with_previous;
+    logic        expect_timeout;
+    logic        check;
+    logic        window_read;
+    logic        started;
+    logic        accepted;
+    logic        responded;
+    logic        done;
+    logic        aborted;
+    logic        core_reset_hit;
+    int          start_cycle;
+    int          accept_cycle;
+    int          response_cycle;
+    int          hold;
+    logic [1:0]  resp;
+    logic [31:0] rdata;
+    logic [1:0]  expected_resp;
+    logic [31:0] expected_data;
+
+    function new();
+      write = 1'b0;
+      addr = '0;
+      data = '0;
+      strb = '0;
+      aw_delay = 0;
+      w_delay = 0;
+      ready_delay = 0;
+      with_previous = 1'b0;
+      expect_timeout = 1'b0;
+      check = 1'b1;
+      window_read = 1'b0;
+      started = 1'b0;
+      accepted = 1'b0;
+      responded = 1'b0;
+      done = 1'b0;
+      aborted = 1'b0;
+      core_reset_hit = 1'b0;
+      start_cycle = 0;
+      accept_cycle = 0;
+      response_cycle = 0;
+      hold = 0;
+      resp = '0;
+      rdata = '0;
+      expected_resp = '0;
+      expected_data = '0;
+    endfunction
+  endclass
+
+  typedef enum logic [1:0] {
+    CHANNEL_IDLE,
+    CHANNEL_OFFER,
+    CHANNEL_WAIT
+  } channel_state_t;
+
+  axi_op          axi_queue [$];
+  axi_op          write_op;
+  axi_op          read_op;
+  channel_state_t write_state;
+  channel_state_t read_state;
+  logic           outstanding_before;
+  logic           judge_axi;
+  int             judge_axi_from;
+
+  function automatic logic is_row_write(axi_op op);
+    reg_decode_t target;
+    target = decode(op.addr);
+    return op.write && target.kind == REG_ROW_CMD && op.strb != '0 && op.data[16];
+  endfunction
+
+  function automatic logic is_row_command(axi_op op);
+    reg_decode_t target;
+    target = decode(op.addr);
+    return op.write && target.kind == REG_ROW_CMD && op.strb != '0;
+  endfunction
+
+  function automatic void start_op(axi_op op);
+    op.started = 1'b1;
+    op.start_cycle = cycle;
+    if (op.write) begin
+      write_op = op;
+      write_state = CHANNEL_OFFER;
+    end else begin
+      read_op = op;
+      read_state = CHANNEL_OFFER;
+    end
+  endfunction
+
+  function automatic void accept_write(axi_op op);
+    logic timed_out;
+    op.accepted = 1'b1;
+    op.accept_cycle = cycle + 2;
+    op.hold = op.ready_delay;
+    commit_now();
+    timed_out = op.expect_timeout && is_row_command(op);
+    pending = model.copy();
+    pending_start = cycle + 2;
+    pending_commit_set = 1'b0;
+    op.expected_resp = pending.write(op.addr, op.data, op.strb, timed_out);
+  endfunction
+
+  function automatic void accept_read(axi_op op);
+    reg_decode_t target;
+    op.accepted = 1'b1;
+    op.accept_cycle = cycle + 2;
+    op.hold = op.ready_delay;
+    commit_now();
+    op.expected_resp = model.read(op.addr, op.expected_data);
+    target = decode(op.addr);
+    op.window_read = target.kind == REG_STATUS || target.kind == REG_ERROR_COUNT;
+  endfunction
+
+  // The slave takes one access at a time, so the previous write is settled by now.
+  function automatic void commit_now();
+    if (pending != null) begin
+      model = pending;
+      pending = null;
+      pending_commit_set = 1'b0;
+    end
+  endfunction
+
+  function automatic void check_response(axi_op op, logic [1:0] resp, logic [31:0] data);
+    logic        found;
+    reg_decode_t target;
+    op.resp = resp;
+    op.rdata = data;
+    if (op.core_reset_hit) begin
+      if (resp !== RESP_SLVERR) begin
+        fail($sformatf("access to %h cut by a core reset answers %b, expected SLVERR", op.addr, resp));
+      end
+      if (cycle > core_reset_start + 17) begin
+        fail($sformatf("SLVERR for %h came %0d cycles after the core reset started", op.addr,
+                       cycle - core_reset_start));
+      end
+      return;
+    end
+    if (op.expect_timeout) begin
+      if (cycle - op.accept_cycle < ROW_TIMEOUT_CYCLES || cycle - op.accept_cycle > ROW_TIMEOUT_CYCLES + 64) begin
+        fail($sformatf("row command timed out after %0d cycles", cycle - op.accept_cycle));
+      end
+    end
+    if (!op.check) begin
+      return;
+    end
+    if (resp !== op.expected_resp) begin
+      fail($sformatf("%s %h answers %b, expected %b", op.write ? "write" : "read", op.addr, resp,
+                     op.expected_resp));
+    end
+    if (op.write) begin
+      return;
+    end
+    if (op.window_read) begin
+      found = 1'b0;
+      target = decode(op.addr);
+      for (int c = op.accept_cycle - 2; c <= cycle + 1; c++) begin
+        logic [31:0] value;
+        value = target.kind == REG_STATUS ? {27'd0, status_history[c % HISTORY]}
+                                                   : count_history[c % HISTORY];
+        if (data === value) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("read %h returns %h, expected %h (or a value of the access window)", op.addr,
+                       data, op.expected_data));
+      end
+    end else if (data !== op.expected_data) begin
+      fail($sformatf("read %h returns %h, expected %h", op.addr, data, op.expected_data));
+    end
+  endfunction
+
+  // An accepted write still completes in the core domain at a time that is not defined, so its
+  // new state stays pending, and packets may see either, until the next access is accepted.
+  function automatic void axi_reset_abort();
+    if (write_op != null) begin
+      write_op.aborted = 1'b1;
+      write_op.done = 1'b1;
+      pending_commit_set = 1'b0;
+    end
+    if (read_op != null) begin
+      read_op.aborted = 1'b1;
+      read_op.done = 1'b1;
+      if (read_op.accepted) begin
+        commit_now();
+      end
+    end
+    write_op = null;
+    read_op = null;
+    write_state = CHANNEL_IDLE;
+    read_state = CHANNEL_IDLE;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endfunction
+
+  function automatic void check_axi_protocol(logic awready, logic wready, logic arready,
+                                             logic bvalid, logic rvalid);
+    logic write_waiting;
+    write_waiting = s_axi_awvalid && s_axi_wvalid;
+
+    if ($isunknown({awready, wready, arready, bvalid, rvalid})) begin
+      fail("unknown AXI handshake output");
+      return;
+    end
+
+    // reset windows
+    if (cfg_reset_seen && cycle > cfg_reset_start && (cfg_reset_active || cycle < cfg_reset_end)) begin
+      if (awready || wready || arready || bvalid || rvalid) begin
+        fail("AXI READY or VALID high in cfg reset");
+      end
+      return;
+    end
+    if (core_reset_seen && cycle >= core_reset_start + 4 && (core_reset_active || cycle <= core_reset_end)) begin
+      if (awready || wready || arready) begin
+        fail("AXI READY high in core reset");
+      end
+    end
+
+    // handshake rules
+    if (awready !== wready) begin
+      fail("AWREADY and WREADY differ");
+    end
+    if (awready) begin
+      if (!(write_state == CHANNEL_OFFER && write_waiting)) begin
+        fail("AWREADY without AWVALID and WVALID waiting");
+      end
+      if (outstanding_before) begin
+        fail("AWREADY while another access is outstanding");
+      end
+    end
+    if (arready) begin
+      if (!(read_state == CHANNEL_OFFER && s_axi_arvalid)) begin
+        fail("ARREADY without ARVALID waiting");
+      end
+      if (outstanding_before) begin
+        fail("ARREADY while another access is outstanding");
+      end
+      if (write_waiting) begin
+        fail("ARREADY while a write is waiting");
+      end
+    end
+    if (bvalid && write_state != CHANNEL_WAIT) begin
+      fail("BVALID with no write outstanding");
+    end
+    if (rvalid && read_state != CHANNEL_WAIT) begin
+      fail("RVALID with no read outstanding");
+    end
+  endfunction
+
+  function automatic void axi_step();
+    logic        awready;
+    logic        wready;
+    logic        arready;
+    logic        bvalid;
+    logic        rvalid;
+    logic [1:0]  bresp;
+    logic [1:0]  rresp;
+    logic [31:0] rdata;
+
+    awready = s_axi_awready;
+    wready = s_axi_wready;
+    arready = s_axi_arready;
+    bvalid = s_axi_bvalid;
+    rvalid = s_axi_rvalid;
+    bresp = s_axi_bresp;
+    rresp = s_axi_rresp;
+    rdata = s_axi_rdata;
+    if (judge_axi) begin
+      check_axi_protocol(awready, wready, arready, bvalid, rvalid);
+    end else if (power_up_done && cycle >= judge_axi_from) begin
+      judge_axi = 1'b1;
+    end
+
+    if (cfg_rst_n !== 1'b1) begin
+      outstanding_before = 1'b0;
+      return;
+    end
+
+    // next access, or a write and a read offered together
+    if (write_state == CHANNEL_IDLE && read_state == CHANNEL_IDLE && axi_queue.size() > 0) begin
+      axi_op op;
+      op = axi_queue.pop_front();
+      start_op(op);
+      if (axi_queue.size() > 0) begin
+        if (axi_queue[0].with_previous && axi_queue[0].write != op.write) begin
+          op = axi_queue.pop_front();
+          start_op(op);
+        end
+      end
+    end
+
+    // write channel
+    case (write_state)
+      CHANNEL_OFFER: begin
+        int waited;
+        waited = (cycle - write_op.start_cycle) / 2;
+        s_axi_awaddr = write_op.addr;
+        s_axi_wdata = write_op.data;
+        s_axi_wstrb = write_op.strb;
+        if (waited >= write_op.aw_delay) begin
+          s_axi_awvalid = 1'b1;
+        end
+        if (waited >= write_op.w_delay) begin
+          s_axi_wvalid = 1'b1;
+        end
+        s_axi_bready = write_op.ready_delay == 0;
+        if (awready && wready && s_axi_awvalid && s_axi_wvalid && cycle > write_op.start_cycle) begin
+          accept_write(write_op);
+          write_state = CHANNEL_WAIT;
+        end
+      end
+      CHANNEL_WAIT: begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        if (bvalid) begin
+          if (!write_op.responded) begin
+            write_op.responded = 1'b1;
+            write_op.response_cycle = cycle;
+            check_response(write_op, bresp, '0);
+            if (pending != null) begin
+              pending_commit = cycle + 2;
+              pending_commit_set = 1'b1;
+            end
+          end else if (bresp !== write_op.resp) begin
+            fail("BRESP changed while BVALID waited for BREADY");
+          end
+          if (write_op.hold > 0) begin
+            write_op.hold = write_op.hold - 1;
+            s_axi_bready = 1'b0;
+          end else begin
+            s_axi_bready = 1'b1;
+            write_op.done = 1'b1;
+            write_op = null;
+            write_state = CHANNEL_IDLE;
+          end
+        end else begin
+          if (write_op.responded) begin
+            fail("BVALID fell before BREADY");
+          end
+          s_axi_bready = write_op.ready_delay == 0;
+          if (write_op.core_reset_hit && cycle > core_reset_start + 17 && !write_op.responded) begin
+            fail("no response within 8 cfg_clk cycles of the core reset");
+            write_op.core_reset_hit = 1'b0;
+          end
+        end
+      end
+      default: begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b1;
+      end
+    endcase
+
+    // read channel
+    case (read_state)
+      CHANNEL_OFFER: begin
+        int waited;
+        waited = (cycle - read_op.start_cycle) / 2;
+        s_axi_araddr = read_op.addr;
+        if (waited >= read_op.aw_delay) begin
+          s_axi_arvalid = 1'b1;
+        end
+        s_axi_rready = read_op.ready_delay == 0;
+        if (arready && s_axi_arvalid && cycle > read_op.start_cycle) begin
+          accept_read(read_op);
+          read_state = CHANNEL_WAIT;
+        end
+      end
+      CHANNEL_WAIT: begin
+        s_axi_arvalid = 1'b0;
+        if (rvalid) begin
+          if (!read_op.responded) begin
+            read_op.responded = 1'b1;
+            read_op.response_cycle = cycle;
+            check_response(read_op, rresp, rdata);
+          end else if (rresp !== read_op.resp || rdata !== read_op.rdata) begin
+            fail("RDATA or RRESP changed while RVALID waited for RREADY");
+          end
+          if (read_op.hold > 0) begin
+            read_op.hold = read_op.hold - 1;
+            s_axi_rready = 1'b0;
+          end else begin
+            s_axi_rready = 1'b1;
+            read_op.done = 1'b1;
+            read_op = null;
+            read_state = CHANNEL_IDLE;
+          end
+        end else begin
+          if (read_op.responded) begin
+            fail("RVALID fell before RREADY");
+          end
+          s_axi_rready = read_op.ready_delay == 0;
+          if (read_op.core_reset_hit && cycle > core_reset_start + 17 && !read_op.responded) begin
+            fail("no response within 8 cfg_clk cycles of the core reset");
+            read_op.core_reset_hit = 1'b0;
+          end
+        end
+      end
+      default: begin
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b1;
+      end
+    endcase
+
+    outstanding_before = write_state == CHANNEL_WAIT || read_state == CHANNEL_WAIT;
+
+    // access watchdog, past the row timeout
+    if (write_op != null) begin
+      if (cycle - write_op.start_cycle > ROW_TIMEOUT_CYCLES + 400) begin
+        fail($sformatf("no answer to the write of %h", write_op.addr));
+        end_run();
+      end
+    end
+    if (read_op != null) begin
+      if (cycle - read_op.start_cycle > ROW_TIMEOUT_CYCLES + 400) begin
+        fail($sformatf("no answer to the read of %h", read_op.addr));
+        end_run();
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------------------------
+  // Cycle step
+
+  function automatic void apply_core_reset();
+    if (core_reset_want && core_rst_n === 1'b1) begin
+      core_rst_n = 1'b0;
+      core_reset_seen = 1'b1;
+      core_reset_active = 1'b1;
+      core_reset_start = cycle;
+
+      // packets presented after cycle a - 8 are dropped
+      while (in_flight.size() > 0 && in_flight[in_flight.size() - 1] > cycle - 8) begin
+        void'(in_flight.pop_back());
+      end
+
+      // an accepted access ends with SLVERR and an undefined effect
+      if (write_state == CHANNEL_WAIT) begin
+        if (!write_op.responded) begin
+          reg_decode_t target;
+          target = decode(write_op.addr);
+          write_op.core_reset_hit = 1'b1;
+          if (is_row_write(write_op)) begin
+            model.forget_row(int'(target.bank), int'(write_op.data[9:0]));
+          end
+        end
+      end
+      if (read_state == CHANNEL_WAIT) begin
+        if (!read_op.responded) begin
+          read_op.core_reset_hit = 1'b1;
+        end
+      end
+      pending = null;
+      pending_commit_set = 1'b0;
+      model.core_reset();
+    end else if (!core_reset_want && core_rst_n !== 1'b1) begin
+      core_rst_n = 1'b1;
+      core_reset_active = 1'b0;
+      core_reset_end = cycle;
+    end
+  endfunction
+
+  function automatic void apply_cfg_reset();
+    if (cfg_reset_want && cfg_rst_n === 1'b1) begin
+      cfg_rst_n = 1'b0;
+      cfg_reset_seen = 1'b1;
+      cfg_reset_active = 1'b1;
+      cfg_reset_start = cycle;
+      axi_reset_abort();
+    end else if (!cfg_reset_want && cfg_rst_n !== 1'b1) begin
+      cfg_rst_n = 1'b1;
+      cfg_reset_active = 1'b0;
+      cfg_reset_end = cycle;
+    end
+  endfunction
+
+  // The checks and drives of a cycle run once per falling edge in this block, and the run's
+  // sequence waits on its event. Keeping them out of tick() stops them being copied into every
+  // call site.
+  logic bench_ready = 1'b0;
+  event stepped;
+
+  always @(negedge core_clk) begin
+    if (bench_ready === 1'b1 && !finished) begin
+      cycle = cycle + 1;
+      check_operands();
+      check_header();
+      apply_core_reset();
+      commit_pending();
+      if (cfg_clk) begin
+        axi_step();
+        apply_cfg_reset();
+      end
+      present_lookup();
+      drive_header();
+      if (cycle > cycle_limit) begin
+        fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+        end_run();
+      end
+      -> stepped;
+    end
+  end
+
+  task automatic tick();
+    @(stepped);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      tick();
+    end
+  endtask
+
+  // to the first core cycle of a cfg_clk cycle
+  task automatic align_cfg();
+    tick();
+    while (!cfg_clk) begin
+      tick();
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Access helpers
+
+  function automatic axi_op new_write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+    axi_op op;
+    op = new();
+    op.write = 1'b1;
+    op.addr = addr;
+    op.data = data;
+    op.strb = strb;
+    return op;
+  endfunction
+
+  function automatic axi_op new_read(logic [15:0] addr);
+    axi_op op;
+    op = new();
+    op.addr = addr;
+    return op;
+  endfunction
+
+  task automatic axi_wait(axi_op op);
+    while (!op.done) begin
+      tick();
+    end
+  endtask
+
+  // until the last access is answered and packets presented from now on see its effect
+  task automatic settle();
+    while (axi_queue.size() > 0 || write_state != CHANNEL_IDLE || read_state != CHANNEL_IDLE
+           || (pending != null && pending_commit_set)) begin
+      tick();
+    end
+  endtask
+
+  // Accesses below are queued, and the master offers them one after another while the run goes
+  // on. The model is updated when the slave accepts each one.
+  function automatic void cfg_write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+    axi_queue.push_back(new_write(addr, data, strb));
+  endfunction
+
+  function automatic void cfg_read(logic [15:0] addr);
+    axi_queue.push_back(new_read(addr));
+  endfunction
+
+  task automatic cfg_read_value(logic [15:0] addr, output logic [31:0] value);
+    axi_op op;
+    op = new_read(addr);
+    op.check = 1'b0;
+    axi_queue.push_back(op);
+    axi_wait(op);
+    value = op.rdata;
+  endtask
+
+  function automatic void write_table(int table_index, logic [31:0] word);
+    if (model.overhead[table_index] !== word) begin
+      cfg_write(overhead_addr(table_index), word);
+    end
+  endfunction
+
+  function automatic void write_format(int bank, int format, logic [319:0] value);
+    for (int w = 0; w < FORMAT_WORDS; w++) begin
+      if (model.formats[bank][format][32*w +: 32] !== value[32*w +: 32]) begin
+        cfg_write(format_addr(bank, format, w), value[32*w +: 32]);
+      end
+    end
+  endfunction
+
+  // STAGE words that already hold the value are not written again
+  function automatic void write_row(int bank, int row, logic [127:0] value);
+    for (int w = 0; w < 4; w++) begin
+      if (model.stage[bank][32*w +: 32] !== value[32*w +: 32]) begin
+        cfg_write(stage_addr(bank, w), value[32*w +: 32]);
+      end
+    end
+    cfg_write(row_cmd_addr(bank), row_cmd_word(1'b1, 10'(row)));
+  endfunction
+
+  function automatic void check_row(int bank, int row);
+    cfg_write(row_cmd_addr(bank), row_cmd_word(1'b0, 10'(row)));
+    for (int w = 0; w < 4; w++) begin
+      cfg_read(readback_addr(bank, w));
+    end
+  endfunction
+
+  task automatic read_row_value(int bank, int row, output logic [127:0] value);
+    axi_op op;
+    axi_op words [4];
+    op = new_write(row_cmd_addr(bank), row_cmd_word(1'b0, 10'(row)));
+    op.check = 1'b0;
+    axi_queue.push_back(op);
+    for (int w = 0; w < 4; w++) begin
+      words[w] = new_read(readback_addr(bank, w));
+      words[w].check = 1'b0;
+      axi_queue.push_back(words[w]);
+    end
+    axi_wait(words[3]);
+    for (int w = 0; w < 4; w++) begin
+      value[32*w +: 32] = words[w].rdata;
+    end
+  endtask
+
+  function automatic void check_registers();
+    cfg_read(ADDR_STATUS);
+    cfg_read(ADDR_ERROR_COUNT);
+  endfunction
+
+  // Format f of bank b fills slot group (b + f) mod 4 with an odd-step permutation of the row's
+  // bytes, so any stripe of up to four banks reading one format never collides.
+  function automatic logic [319:0] standard_format(int bank, int format);
+    logic [319:0] value;
+    int           group;
+    int           step;
+    value = '0;
+    group = (bank + format) % 4;
+    step = 2 * format + 1 + 4 * (bank % 2);
+    for (int i = 0; i < 16; i++) begin
+      value[5*(16*group + i) +: 5] = {1'b1, 4'((i * step + bank + 3 * format) % 16)};
+    end
+    return value;
+  endfunction
+
+  function automatic int workload_format_number(int bank);
+    return bank < 4 ? 0 : bank < 6 ? 1 : bank == 6 ? 2 : 3;
+  endfunction
+
+  // eight slots per bank, so the eight banks fill the bus
+  function automatic logic [319:0] workload_format(int bank);
+    logic [319:0] value;
+    value = '0;
+    for (int i = 0; i < 8; i++) begin
+      value[5*(8*bank + i) +: 5] = {1'b1, 4'((5 * i + bank) % 16)};
+    end
+    return value;
+  endfunction
+
+  function automatic void push_lookup(lookup_t set);
+    script.push_back(set);
+  endfunction
+
+  task automatic run_script();
+    traffic_mode = TRAFFIC_SCRIPT;
+    while (script.size() > 0) begin
+      tick();
+    end
+  endtask
+
+  task automatic drain();
+    settle();
+    run_script();
+    traffic_mode = TRAFFIC_IDLE;
+    wait_cycles(LATENCY + 3);
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    core_reset_want = 1'b1;
+    wait_cycles(length);
+    core_reset_want = 1'b0;
+    tick();
+  endtask
+
+  task automatic cfg_reset_pulse(int cfg_cycles);
+    cfg_reset_want = 1'b1;
+    tick();
+    while (cfg_rst_n !== 1'b0) begin
+      tick();
+    end
+    wait_cycles(2 * cfg_cycles);
+    cfg_reset_want = 1'b0;
+    while (cfg_rst_n !== 1'b1) begin
+      tick();
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Workload tables: result 0 on a 4-row table over banks 0-3, result 1 on a 2-row table over
+  // banks 4-5, results 2 and 3 on 1-row tables in banks 6 and 7
+
+  localparam logic [9:0] WORKLOAD_ROW [RESULTS] = '{10'h040, 10'h150, 10'h260, 10'h370};
+
+  function automatic void setup_workload(int entries, logic with_formats);
+    int span;
+    span = entries;
+    write_table(0, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'd0, 3'd0, WORKLOAD_ROW[0],
+                                 WORKLOAD_ROW[0] + 10'(entries - 1)));
+    write_table(1, overhead_word(1'b1, 1'b0, 2'd1, 3'd0, 2'd1, 3'd4, WORKLOAD_ROW[1],
+                                 WORKLOAD_ROW[1] + 10'(entries - 1)));
+    write_table(2, overhead_word(1'b1, 1'b0, 2'd0, 3'd1, 2'd2, 3'd6, WORKLOAD_ROW[2],
+                                 WORKLOAD_ROW[2] + 10'(entries - 1)));
+    write_table(3, overhead_word(1'b1, 1'b1, 2'd0, 3'd0, 2'd3, 3'd7, WORKLOAD_ROW[3],
+                                 WORKLOAD_ROW[3] + 10'(entries - 1)));
+    if (with_formats) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        write_format(bank, workload_format_number(bank), workload_format(bank));
+      end
+    end
+    for (int e = 0; e < entries; e++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        write_row(bank, int'(WORKLOAD_ROW[workload_format_number(bank)]) + e, random_row());
+      end
+    end
+
+    // generator: every result hits on every cycle
+    gen_valid_percent = 100;
+    for (int j = 0; j < RESULTS; j++) begin
+      gen_hit_percent[j] = 100;
+      gen_error_percent[j] = 0;
+      gen_table[j] = j;
+    end
+    gen_ptr_base[0] = 0;
+    gen_ptr_span[0] = span;
+    gen_ptr_base[1] = 0;
+    gen_ptr_span[1] = span;
+    gen_ptr_base[2] = 0;
+    gen_ptr_span[2] = 2 * span;
+    gen_ptr_base[3] = int'(WORKLOAD_ROW[3]);
+    gen_ptr_span[3] = span;
+  endfunction
+
+  //--------------------------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    int start;
+    setup_workload(2, 1'b1);
+    check_registers();
+    settle();
+
+    traffic_mode = TRAFFIC_GENERATED;
+    tick();
+    start = cycle;
+    measure_from = start + LATENCY;
+    measure_to = start + LATENCY + 2000;
+    wait_cycles(2000);
+    traffic_mode = TRAFFIC_IDLE;
+    wait_cycles(LATENCY + 3);
+
+    $display("FIGURE lookup_sets_per_cycle %0.4f", real'(measured_sets) / real'(measure_to - measure_from));
+    $display("FIGURE bits_read_per_cycle %0.1f",
+             128.0 * real'(measured_rows) / real'(measure_to - measure_from));
+    if (measured_sets != measure_to - measure_from || measured_rows != 8 * measured_sets) begin
+      fail($sformatf("workload window of %0d cycles gave %0d sets and %0d rows",
+                     measure_to - measure_from, measured_sets, measured_rows));
+    end
+    check_registers();
+  endtask
+
+  // Every entry shape, sub-row position, base bank and range edge, one table per row below.
+  task automatic run_shapes();
+    // index: table, indirect, size, shift, format, base bank, base row, limit
+    int    shape [16][8];
+    logic [9:0] base_row;
+    logic [9:0] limit;
+
+    shape[0]  = '{0,  0, 0, 0, 0, 0, 'h010, 'h011};
+    shape[1]  = '{1,  0, 0, 1, 3, 1, 'h120, 'h120};
+    shape[2]  = '{2,  0, 0, 2, 0, 2, 'h230, 'h230};
+    shape[3]  = '{3,  0, 0, 3, 3, 3, 'h340, 'h340};
+    shape[4]  = '{4,  0, 0, 4, 0, 4, 'h050, 'h051};
+    shape[5]  = '{5,  1, 0, 2, 3, 5, 'h160, 'h160};
+    shape[6]  = '{6,  1, 0, 0, 0, 6, 'h270, 'h270};
+    shape[7]  = '{7,  0, 1, 0, 3, 7, 'h380, 'h381};
+    shape[8]  = '{8,  0, 2, 0, 0, 5, 'h090, 'h090};
+    shape[9]  = '{9,  1, 2, 0, 3, 2, 'h1A0, 'h1A0};
+    shape[10] = '{10, 1, 1, 0, 0, 3, 'h2B0, 'h2B0};
+    shape[11] = '{11, 0, 2, 0, 3, 6, 'h3C0, 'h3C0};
+    shape[12] = '{12, 0, 1, 0, 0, 0, 'h0D0, 'h0D0};
+    shape[13] = '{13, 1, 0, 4, 3, 7, 'h1E0, 'h1E0};
+    shape[14] = '{14, 0, 0, 0, 0, 1, 'h300, 'h2FF};
+    shape[15] = '{15, 1, 0, 1, 3, 4, 'h0E0, 'h0E0};
+
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      write_format(bank, 0, standard_format(bank, 0));
+      write_format(bank, 3, standard_format(bank, 3));
+    end
+    for (int t = 0; t < TABLES; t++) begin
+      write_table(t, overhead_word(1'b1, 1'(shape[t][1]), 2'(shape[t][2]), 3'(shape[t][3]),
+                                   2'(shape[t][4]), 3'(shape[t][5]), 10'(shape[t][6]), 10'(shape[t][7])));
+    end
+
+    // every row that an in-range entry reads
+    for (int t = 0; t < TABLES; t++) begin
+      for (int row = shape[t][6]; row <= shape[t][7]; row++) begin
+        for (int k = 0; k < (1 << shape[t][2]); k++) begin
+          int bank;
+          bank = (shape[t][5] + k) % NUM_BANKS;
+          if (!model.row_known[bank][row]) begin
+            write_row(bank, row, random_row());
+          end
+        end
+      end
+    end
+
+    // each table on every result index, every position, and both range edges
+    for (int t = 0; t < TABLES; t++) begin
+      int shift;
+      int first;
+      int last;
+      shift = shape[t][3];
+      base_row = 10'(shape[t][6]);
+      limit = 10'(shape[t][7]);
+      if (shape[t][1] != 0) begin
+        first = int'(base_row) - 1;
+        last = int'(limit) + 1;
+      end else begin
+        first = 0;
+        last = int'(limit) - int'(base_row) + 1;
+        if (last < 0) begin
+          last = 1;
+        end
+      end
+      for (int index = first; index <= last; index++) begin
+        for (int position = 0; position < (1 << shift); position++) begin
+          push_lookup(single((index + position + t) % RESULTS, t, (index << shift) | position));
+        end
+      end
+    end
+
+    // a direct index past 1,023 is never in range
+    push_lookup(single(2, 0, 20'hFFFFF));
+    push_lookup(single(1, 0, 20'h003F0));
+
+    // several results in one packet
+    push_lookup(add_hit(single(0, 11, 0), 3, 4, 17));
+    push_lookup(add_hit(single(1, 12, 0), 2, 10, 'h2B0));
+    push_lookup(add_hit(add_hit(single(3, 7, 1), 0, 3, 5), 2, 5, ('h160 << 2) | 3));
+    run_script();
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_axi();
+    axi_op       write_op_local;
+    axi_op       read_op_local;
+    logic [15:0] unmapped [16];
+
+    // reset values and INFO
+    cfg_read(ADDR_INFO);
+    cfg_read(ADDR_STATUS);
+    cfg_read(ADDR_ERROR_COUNT);
+    for (int t = 0; t < TABLES; t++) begin
+      cfg_read(overhead_addr(t));
+    end
+
+    // every kind, with full and partial strobes
+    cfg_write(overhead_addr(5), 32'hFFFF_FFFF);
+    cfg_write(overhead_addr(5), 32'h1234_5678, 4'b0101);
+    cfg_read(overhead_addr(5));
+    cfg_write(overhead_addr(15) | 16'h0003, 32'hA5A5_0F0F, 4'b1010);
+    cfg_read(overhead_addr(15));
+    cfg_read(overhead_addr(15) | 16'h0002);
+    cfg_write(ADDR_ERROR_COUNT, 32'hDEAD_BEEF);
+    cfg_write(ADDR_ERROR_COUNT, 32'h0000_0000, 4'b0110);
+    cfg_read(ADDR_ERROR_COUNT);
+    cfg_write(ADDR_INFO, 32'hFFFF_FFFF);
+    cfg_read(ADDR_INFO);
+    cfg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    cfg_read(ADDR_STATUS);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      cfg_write(format_addr(bank, bank % 4, 9), random_word());
+      cfg_write(format_addr(bank, (bank + 1) % 4, 0), random_word(), 4'(1 << (bank % 4)));
+      cfg_read(format_addr(bank, bank % 4, 9));
+      cfg_read(format_addr(bank, (bank + 1) % 4, 0));
+      cfg_write(stage_addr(bank, bank % 4), random_word(), 4'b1100);
+      cfg_read(stage_addr(bank, bank % 4));
+    end
+    for (int f = 0; f < FORMATS; f++) begin
+      for (int w = 0; w < FORMAT_WORDS; w++) begin
+        cfg_write(format_addr(3, f, w), random_word());
+      end
+    end
+    for (int f = 0; f < FORMATS; f++) begin
+      for (int w = 0; w < FORMAT_WORDS; w++) begin
+        cfg_read(format_addr(3, f, w));
+      end
+    end
+
+    // rows in each SRAM of a bank, then back-to-back read-back
+    for (int sram = 0; sram < 4; sram++) begin
+      write_row(sram * 2, 256 * sram + 17 * sram + 5, random_row());
+      write_row(sram * 2 + 1, 256 * sram + 255 - sram, random_row());
+    end
+    for (int sram = 0; sram < 4; sram++) begin
+      check_row(sram * 2, 256 * sram + 17 * sram + 5);
+      check_row(sram * 2 + 1, 256 * sram + 255 - sram);
+    end
+
+    // read-only and write-only registers
+    cfg_write(readback_addr(6, 1), 32'h0);
+    cfg_read(readback_addr(6, 1));
+    cfg_read(row_cmd_addr(6));
+
+    // ROW_CMD ignores its strobes, and does nothing with none set
+    write_row(0, 5, random_row());
+    cfg_write(stage_addr(0, 0), 32'h0BAD_F00D);
+    cfg_write(row_cmd_addr(0), row_cmd_word(1'b1, 10'd5), 4'b0000);
+    check_row(0, 5);
+    cfg_write(row_cmd_addr(0), row_cmd_word(1'b1, 10'h301), 4'b0001);
+    cfg_write(row_cmd_addr(0), row_cmd_word(1'b0, 10'h301), 4'b1000);
+    for (int w = 0; w < 4; w++) begin
+      cfg_read(readback_addr(0, w));
+    end
+    cfg_write(row_cmd_addr(0), row_cmd_word(1'b0, 10'd5), 4'b0000);
+    cfg_read(readback_addr(0, 0));
+
+    // unmapped addresses, several of which alias mapped ones if decoding is short
+    unmapped = '{16'h004C, 16'h0080, 16'h0440, 16'h1040, 16'h4000, 16'h7FFC, 16'h8028, 16'h803C,
+                 16'h8110, 16'h8204, 16'h8310, 16'h8400, 16'h8500, 16'h8600, 16'h8700, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      cfg_write(unmapped[i], 32'hFFFF_FFFF);
+      cfg_read(unmapped[i]);
+    end
+    cfg_read(overhead_addr(0));
+    cfg_read(overhead_addr(1));
+    cfg_read(format_addr(0, 0, 0));
+    cfg_read(stage_addr(0, 0));
+    cfg_read(format_addr(7, 3, 9));
+    cfg_read(ADDR_STATUS);
+    check_row(0, 5);
+
+    // a write and a read of one address offered in one cycle
+    write_op_local = new_write(overhead_addr(9), 32'h0C0F_FEE5);
+    read_op_local = new_read(overhead_addr(9));
+    read_op_local.with_previous = 1'b1;
+    axi_queue.push_back(write_op_local);
+    axi_queue.push_back(read_op_local);
+    axi_wait(read_op_local);
+    if (read_op_local.rdata !== 32'h0C0F_FEE5) begin
+      fail("the read offered with a write of the same address missed the new value");
+    end
+    read_op_local = new_read(stage_addr(4, 2));
+    write_op_local = new_write(stage_addr(4, 2), 32'h7777_1111, 4'b0011);
+    write_op_local.with_previous = 1'b1;
+    axi_queue.push_back(read_op_local);
+    axi_queue.push_back(write_op_local);
+    axi_wait(read_op_local);
+
+    // AW ahead of W, W ahead of AW, and slow BREADY and RREADY
+    write_op_local = new_write(overhead_addr(10), 32'h1111_2222);
+    write_op_local.w_delay = 3;
+    axi_queue.push_back(write_op_local);
+    write_op_local = new_write(overhead_addr(11), 32'h3333_4444);
+    write_op_local.aw_delay = 2;
+    axi_queue.push_back(write_op_local);
+    write_op_local = new_write(overhead_addr(12), 32'h5555_6666);
+    write_op_local.ready_delay = 5;
+    axi_queue.push_back(write_op_local);
+    read_op_local = new_read(overhead_addr(12));
+    read_op_local.ready_delay = 6;
+    axi_queue.push_back(read_op_local);
+    read_op_local = new_read(overhead_addr(10));
+    read_op_local.aw_delay = 1;
+    axi_queue.push_back(read_op_local);
+    for (int i = 0; i < 6; i++) begin
+      axi_queue.push_back(new_read(overhead_addr(11)));
+      axi_queue.push_back(new_write(stage_addr(i, 3), random_word()));
+    end
+    read_op_local = new_read(stage_addr(5, 3));
+    axi_queue.push_back(read_op_local);
+    axi_wait(read_op_local);
+
+    // the overhead words written above, looked up
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      write_format(bank, 1, standard_format(bank, 1));
+    end
+    write_row(2, 'h044, random_row());
+    write_table(9, overhead_word(1'b1, 1'b0, 2'd0, 3'd2, 2'd1, 3'd2, 10'h044, 10'h044));
+    for (int position = 0; position < 5; position++) begin
+      push_lookup(single(position % RESULTS, 9, position));
+    end
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] count;
+    axi_op       write_op_local;
+    int          from_accept;
+    int          from_response;
+
+    // good tables: 0 over banks 0-3, 1 over 2-3, 2 over 3-4, 3 in bank 4, 4 in bank 5, 13 in bank 1
+    write_table(0, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'd0, 3'd0, 10'h020, 10'h021));
+    write_table(1, overhead_word(1'b1, 1'b0, 2'd1, 3'd0, 2'd1, 3'd2, 10'h120, 10'h120));
+    write_table(2, overhead_word(1'b1, 1'b0, 2'd1, 3'd0, 2'd2, 3'd3, 10'h220, 10'h220));
+    write_table(3, overhead_word(1'b1, 1'b0, 2'd0, 3'd0, 2'd0, 3'd4, 10'h320, 10'h320));
+    write_table(4, overhead_word(1'b1, 1'b0, 2'd0, 3'd0, 2'd3, 3'd5, 10'h030, 10'h030));
+    write_table(13, overhead_word(1'b1, 1'b0, 2'd0, 3'd2, 2'd2, 3'd1, 10'h130, 10'h130));
+
+    // tables that are not usable
+    write_table(5, overhead_word(1'b0, 1'b0, 2'd0, 3'd0, 2'd0, 3'd6, 10'h000, 10'h3FF));
+    write_table(6, overhead_word(1'b1, 1'b0, 2'd3, 3'd0, 2'd0, 3'd6, 10'h000, 10'h3FF));
+    write_table(7, overhead_word(1'b1, 1'b0, 2'd0, 3'd5, 2'd0, 3'd6, 10'h000, 10'h3FF));
+    write_table(8, overhead_word(1'b1, 1'b1, 2'd0, 3'd7, 2'd0, 3'd6, 10'h000, 10'h3FF));
+    write_table(9, overhead_word(1'b1, 1'b0, 2'd1, 3'd1, 2'd0, 3'd6, 10'h000, 10'h3FF));
+    write_table(10, overhead_word(1'b1, 1'b0, 2'd2, 3'd4, 2'd0, 3'd6, 10'h000, 10'h3FF));
+
+    // range edges: direct up to the last row, and indirect between base and limit
+    write_table(11, overhead_word(1'b1, 1'b0, 2'd0, 3'd0, 2'd1, 3'd6, 10'h001, 10'h3FF));
+    write_table(12, overhead_word(1'b1, 1'b1, 2'd0, 3'd2, 2'd2, 3'd7, 10'h100, 10'h101));
+
+    // formats that the tables above use
+    write_format(0, 0, standard_format(0, 0));
+    write_format(1, 0, standard_format(1, 0));
+    write_format(1, 2, standard_format(1, 2));
+    write_format(2, 0, standard_format(2, 0));
+    write_format(2, 1, standard_format(2, 1));
+    write_format(3, 0, standard_format(3, 0));
+    write_format(3, 1, standard_format(3, 1));
+    write_format(3, 2, standard_format(3, 2));
+    write_format(4, 0, standard_format(4, 0));
+    write_format(4, 2, standard_format(4, 2));
+    write_format(5, 3, standard_format(5, 3));
+    write_format(6, 1, standard_format(6, 1));
+    write_format(7, 2, standard_format(7, 2));
+    for (int bank = 0; bank < 4; bank++) begin
+      write_row(bank, 'h020, random_row());
+      write_row(bank, 'h021, random_row());
+    end
+    write_row(2, 'h120, random_row());
+    write_row(3, 'h120, random_row());
+    write_row(3, 'h220, random_row());
+    write_row(4, 'h220, random_row());
+    write_row(4, 'h320, random_row());
+    write_row(5, 'h030, random_row());
+    write_row(1, 'h130, random_row());
+    write_row(6, 'h3FF, random_row());
+    write_row(7, 'h100, random_row());
+    write_row(7, 'h101, random_row());
+
+    // each table error alone, and a hit with mr_valid low
+    for (int t = 5; t <= 10; t++) begin
+      push_lookup(single(t % RESULTS, t, 0));
+    end
+    begin
+      lookup_t set;
+      set = single(0, 5, 0);
+      set.valid = 1'b0;
+      push_lookup(set);
+      set = add_hit(single(1, 3, 0), 2, 6, 0);
+      set.valid = 1'b0;
+      push_lookup(set);
+    end
+    drain();
+    check_registers();
+
+    // range errors alone
+    push_lookup(single(0, 11, 'h3FE));
+    push_lookup(single(1, 11, 'h3FF));
+    push_lookup(single(2, 11, 'hFFFFF));
+    push_lookup(single(3, 12, ('h0FF << 2) | 3));
+    push_lookup(single(0, 12, ('h100 << 2) | 1));
+    push_lookup(single(1, 12, ('h101 << 2) | 2));
+    push_lookup(single(2, 12, 'h102 << 2));
+    push_lookup(single(3, 0, 2));
+    drain();
+    check_registers();
+    cfg_write(ADDR_STATUS, 32'h0000_0003);
+    check_registers();
+
+    // bank conflicts: the lowest result keeps the bank, its other rows are still read
+    push_lookup(add_hit(single(0, 0, 0), 1, 1, 0));
+    push_lookup(add_hit(single(0, 1, 0), 1, 2, 0));
+    push_lookup(add_hit(single(0, 2, 0), 2, 0, 1));
+    push_lookup(add_hit(single(1, 2, 0), 3, 3, 0));
+    push_lookup(add_hit(add_hit(single(3, 0, 1), 2, 2, 0), 1, 1, 0));
+    push_lookup(add_hit(single(0, 0, 5), 1, 1, 0));
+    push_lookup(add_hit(single(0, 7, 0), 1, 3, 0));
+    drain();
+    check_registers();
+    cfg_write(ADDR_STATUS, 32'h0000_0004, 4'b1110);
+    cfg_read(ADDR_STATUS);
+    cfg_write(ADDR_STATUS, 32'h0000_0004, 4'b0001);
+    check_registers();
+
+    // byte collisions: banks 4 and 5 share slots 0 to 15
+    push_lookup(add_hit(single(0, 3, 0), 1, 4, 0));
+    push_lookup(add_hit(single(2, 4, 0), 3, 13, 3));
+    push_lookup(add_hit(add_hit(add_hit(single(0, 0, 1), 1, 3, 0), 2, 4, 0), 3, 13, 1));
+    drain();
+    check_registers();
+
+    // several causes in one packet
+    push_lookup(add_hit(add_hit(add_hit(single(0, 2, 0), 1, 4, 0), 2, 6, 0), 3, 11, 'h3FF));
+    push_lookup(add_hit(add_hit(add_hit(single(0, 3, 0), 1, 2, 0), 2, 4, 0), 3, 12, 0));
+    drain();
+    check_registers();
+    cfg_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'b0001);
+    check_registers();
+
+    // ERROR_COUNT saturates
+    cfg_write(ADDR_ERROR_COUNT, 32'hFFFF_FFFE);
+    for (int i = 0; i < 3; i++) begin
+      push_lookup(single(i, 5, 0));
+    end
+    drain();
+    check_registers();
+    cfg_write(ADDR_ERROR_COUNT, 32'h0000_0000, 4'b1000);
+    check_registers();
+
+    // A write of ERROR_COUNT under a stream of error packets: the write lands at some edge
+    // between its handshake and its response, and only increments after that edge count.
+    cfg_write(ADDR_ERROR_COUNT, 32'h8000_0000);
+    settle();
+    gen_valid_percent = 100;
+    for (int j = 0; j < RESULTS; j++) begin
+      gen_hit_percent[j] = j == 0 ? 100 : 0;
+      gen_table[j] = 5;
+      gen_ptr_base[j] = 0;
+      gen_ptr_span[j] = 1;
+      gen_error_percent[j] = 0;
+    end
+    traffic_mode = TRAFFIC_GENERATED;
+    wait_cycles(20);
+    write_op_local = new_write(ADDR_ERROR_COUNT, 32'h0000_0100);
+    axi_queue.push_back(write_op_local);
+    axi_wait(write_op_local);
+    wait_cycles(6);
+    traffic_mode = TRAFFIC_IDLE;
+    wait_cycles(LATENCY + 3);
+    from_accept = 0;
+    from_response = 0;
+    for (int c = write_op_local.accept_cycle - 2; c <= cycle; c++) begin
+      if (error_shown[c % HISTORY]) begin
+        from_accept = from_accept + 1;
+        if (c >= write_op_local.response_cycle) begin
+          from_response = from_response + 1;
+        end
+      end
+    end
+    cfg_read_value(ADDR_ERROR_COUNT, count);
+    if (count < 32'h100 + 32'(from_response) || count > 32'h100 + 32'(from_accept)) begin
+      fail($sformatf("ERROR_COUNT written under errors reads %h, expected 0x100 plus %0d to %0d",
+                     count, from_response, from_accept));
+    end
+    model.error_count = count;
+
+    // STATUS cleared under a stream of table errors stays set
+    traffic_mode = TRAFFIC_GENERATED;
+    wait_cycles(12);
+    cfg_write(ADDR_STATUS, 32'h0000_0001);
+    settle();
+    wait_cycles(4);
+    traffic_mode = TRAFFIC_IDLE;
+    wait_cycles(LATENCY + 3);
+    check_registers();
+  endtask
+
+  task automatic run_core_reset();
+    axi_op op;
+    axi_op status_read;
+    logic [127:0] stage_value;
+
+    setup_workload(1, 1'b1);
+    write_table(8, overhead_word(1'b1, 1'b0, 2'd0, 3'd0, 2'd0, 3'd1, 10'h0FF, 10'h0FF));
+    stage_value = random_row();
+    for (int w = 0; w < 4; w++) begin
+      cfg_write(stage_addr(1, w), stage_value[32*w +: 32]);
+    end
+    check_row(5, int'(WORKLOAD_ROW[1]));
+
+    // errors before the reset, so that STATUS and ERROR_COUNT hold something
+    push_lookup(single(0, 0, 7));
+    push_lookup(add_hit(single(0, 0, 0), 1, 8, 0));
+    drain();
+    check_registers();
+
+    // a row write queued behind the traffic on bank 1, then the reset in mid-traffic
+    settle();
+    traffic_mode = TRAFFIC_GENERATED;
+    gen_error_percent[2] = 20;
+    wait_cycles(20);
+    op = new_write(row_cmd_addr(1), row_cmd_word(1'b1, 10'h0FF));
+    axi_queue.push_back(op);
+    while (!op.accepted) begin
+      tick();
+    end
+    wait_cycles(30);
+    core_reset_pulse(20);
+    if (!op.done || !op.core_reset_hit) begin
+      fail("the row write cut by the core reset was not answered during the reset");
+    end
+
+    // an access and a lookup in the first cycle after the reset
+    status_read = new_read(ADDR_STATUS);
+    axi_queue.push_back(status_read);
+    wait_cycles(6);
+    traffic_mode = TRAFFIC_IDLE;
+    axi_wait(status_read);
+    wait_cycles(LATENCY + 3);
+    check_registers();
+
+    // everything that the reset clears
+    for (int t = 0; t < TABLES; t++) begin
+      cfg_read(overhead_addr(t));
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      cfg_read(format_addr(bank, workload_format_number(bank), 40 * bank / 32));
+      cfg_read(format_addr(bank, workload_format_number(bank), (40 * bank + 39) / 32));
+    end
+    for (int w = 0; w < 4; w++) begin
+      cfg_read(stage_addr(1, w));
+      cfg_read(stage_addr(7, w));
+      cfg_read(readback_addr(5, w));
+    end
+
+    // the SRAM rows are kept
+    write_table(0, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'd0, 3'd0, WORKLOAD_ROW[0], WORKLOAD_ROW[0]));
+    write_table(1, overhead_word(1'b1, 1'b0, 2'd1, 3'd0, 2'd1, 3'd4, WORKLOAD_ROW[1], WORKLOAD_ROW[1]));
+    write_table(2, overhead_word(1'b1, 1'b0, 2'd0, 3'd1, 2'd2, 3'd6, WORKLOAD_ROW[2], WORKLOAD_ROW[2]));
+    write_table(3, overhead_word(1'b1, 1'b1, 2'd0, 3'd0, 2'd3, 3'd7, WORKLOAD_ROW[3], WORKLOAD_ROW[3]));
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      write_format(bank, workload_format_number(bank), workload_format(bank));
+    end
+    gen_error_percent[2] = 0;
+    settle();
+    traffic_mode = TRAFFIC_GENERATED;
+    wait_cycles(40);
+    traffic_mode = TRAFFIC_IDLE;
+    check_row(6, int'(WORKLOAD_ROW[2]));
+    settle();
+
+    // an access offered during a second reset waits for its end
+    core_reset_want = 1'b1;
+    wait_cycles(4);
+    status_read = new_read(ADDR_ERROR_COUNT);
+    axi_queue.push_back(status_read);
+    wait_cycles(10);
+    if (status_read.accepted) begin
+      fail("an access was accepted while the core was in reset");
+    end
+    core_reset_want = 1'b0;
+    tick();
+    push_lookup(single(3, 3, int'(WORKLOAD_ROW[3])));
+    push_lookup(single(1, 0, 0));
+    traffic_mode = TRAFFIC_SCRIPT;
+    axi_wait(status_read);
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_cfg_reset();
+    axi_op op;
+    axi_op follow;
+
+    setup_workload(1, 1'b1);
+    settle();
+    traffic_mode = TRAFFIC_GENERATED;
+    gen_valid_percent = 90;
+    gen_error_percent[0] = 5;
+    wait_cycles(24);
+
+    // alone in mid-traffic, then an access in the first cycle after it
+    cfg_reset_pulse(10);
+    follow = new_write(overhead_addr(9), 32'h1357_9BDF);
+    axi_queue.push_back(follow);
+    axi_queue.push_back(new_read(overhead_addr(9)));
+    axi_queue.push_back(new_read(overhead_addr(2)));
+    axi_wait(follow);
+    if (follow.start_cycle > cfg_reset_end + 2) begin
+      fail("the first access after the cfg reset was not offered in time");
+    end
+    settle();
+    wait_cycles(30);
+
+    // in mid-access: a read whose response the reset drops
+    op = new_read(format_addr(3, 0, 1));
+    axi_queue.push_back(op);
+    while (!op.accepted) begin
+      tick();
+    end
+    cfg_reset_pulse(9);
+    if (!op.aborted || op.responded) begin
+      fail("the read in flight at the cfg reset was answered");
+    end
+    follow = new_read(overhead_addr(0));
+    axi_queue.push_back(follow);
+    axi_queue.push_back(new_write(overhead_addr(9), 32'h2468_ACE0));
+    axi_queue.push_back(new_read(overhead_addr(9)));
+    axi_wait(follow);
+    wait_cycles(40);
+    traffic_mode = TRAFFIC_IDLE;
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_r1();
+    logic [127:0] stage_value;
+
+    setup_workload(1, 1'b1);
+    write_format(2, 3, standard_format(2, 3));
+    stage_value = random_row();
+    for (int w = 0; w < 4; w++) begin
+      cfg_write(stage_addr(w + 3, w), stage_value[32*w +: 32]);
+    end
+    settle();
+    traffic_mode = TRAFFIC_GENERATED;
+    wait_cycles(30);
+    core_reset_pulse(10);
+    traffic_mode = TRAFFIC_IDLE;
+
+    // every formerly enabled table is now disabled
+    for (int t = 0; t < 4; t++) begin
+      push_lookup(single(t, t, t == 3 ? int'(WORKLOAD_ROW[3]) : 0));
+      push_lookup(single((t + 1) % RESULTS, t, 0));
+    end
+    push_lookup(add_hit(add_hit(add_hit(single(0, 0, 0), 1, 1, 0), 2, 2, 0), 3, 3, WORKLOAD_ROW[3]));
+    drain();
+    for (int t = 0; t < 4; t++) begin
+      cfg_read(overhead_addr(t));
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      cfg_read(format_addr(bank, workload_format_number(bank), 40 * bank / 32));
+      cfg_read(format_addr(bank, workload_format_number(bank), (40 * bank + 39) / 32));
+    end
+    for (int w = 0; w < FORMAT_WORDS; w++) begin
+      cfg_read(format_addr(2, 3, w));
+    end
+    for (int w = 0; w < 4; w++) begin
+      cfg_read(stage_addr(w + 3, w));
+    end
+    check_registers();
+  endtask
+
+  task automatic run_r2();
+    axi_op        row_write;
+    axi_op        overhead_write;
+    axi_op        status_read;
+    logic [127:0] old_value;
+    logic [127:0] new_value;
+    logic [127:0] seen;
+    int           bank;
+    int           row;
+
+    setup_workload(1, 1'b1);
+    write_table(9, overhead_word(1'b1, 1'b0, 2'd0, 3'd0, 2'd0, 3'd3, 10'h2F0, 10'h2F0));
+    write_format(3, 0, workload_format(3));
+    write_row(3, 'h2F0, random_row());
+    push_lookup(single(2, 9, 0));
+    drain();
+    check_registers();
+
+    // a row write that waits while every bank is busy
+    bank = 3;
+    row = int'(WORKLOAD_ROW[0]);
+    old_value = model.rows[bank][row];
+    new_value = random_row();
+    for (int w = 0; w < 4; w++) begin
+      cfg_write(stage_addr(bank, w), new_value[32*w +: 32]);
+    end
+    settle();
+    traffic_mode = TRAFFIC_GENERATED;
+    wait_cycles(10);
+    row_write = new_write(row_cmd_addr(bank), row_cmd_word(1'b1, 10'(row)));
+    axi_queue.push_back(row_write);
+    while (!row_write.accepted) begin
+      tick();
+    end
+    wait_cycles(20);
+    cfg_reset_pulse(10);
+
+    // a write and a read offered together in the first cycle after the reset
+    overhead_write = new_write(overhead_addr(9), overhead_word(1'b1, 1'b0, 2'd0, 3'd2, 2'd0, 3'd3,
+                                                                10'h2F0, 10'h2F0));
+    status_read = new_read(ADDR_STATUS);
+    status_read.with_previous = 1'b1;
+    axi_queue.push_back(overhead_write);
+    axi_queue.push_back(status_read);
+    wait_cycles(60);
+    if (overhead_write.accepted || status_read.accepted) begin
+      fail("an access was accepted while the core side still held the old row write");
+    end
+
+    // Lookups on the row being written may see either value until the write is known to be
+    // done, so the traffic stops here and the row is resolved from its read-back.
+    traffic_mode = TRAFFIC_IDLE;
+    axi_wait(overhead_write);
+    axi_wait(status_read);
+    if (overhead_write.resp !== RESP_OKAY || status_read.resp !== RESP_OKAY) begin
+      fail("the accesses after the cfg reset did not complete with OKAY");
+    end
+    read_row_value(bank, row, seen);
+    if (seen !== old_value && seen !== new_value) begin
+      fail($sformatf("row %h of bank %0d reads %h after the cut row write", row, bank, seen));
+    end
+    model.set_row(bank, row, seen);
+    model.readback[bank] = seen;
+    cfg_read(overhead_addr(9));
+    for (int position = 0; position < 4; position++) begin
+      push_lookup(single(position, 9, position));
+    end
+    push_lookup(single(0, 0, 0));
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_r3();
+    axi_op        row_write;
+    logic [127:0] new_value;
+
+    setup_workload(1, 1'b1);
+    new_value = ~model.rows[2][WORKLOAD_ROW[0]];
+    for (int w = 0; w < 4; w++) begin
+      cfg_write(stage_addr(2, w), new_value[32*w +: 32]);
+    end
+    settle();
+    traffic_mode = TRAFFIC_GENERATED;
+    wait_cycles(10);
+    row_write = new_write(row_cmd_addr(2), row_cmd_word(1'b1, WORKLOAD_ROW[0]));
+    row_write.expect_timeout = 1'b1;
+    axi_queue.push_back(row_write);
+    axi_wait(row_write);
+    cfg_read(ADDR_STATUS);
+    cfg_read(stage_addr(2, 1));
+    settle();
+    wait_cycles(10);
+    traffic_mode = TRAFFIC_IDLE;
+    drain();
+    check_row(2, int'(WORKLOAD_ROW[0]));
+    push_lookup(single(0, 0, 0));
+    drain();
+    cfg_write(ADDR_STATUS, 32'h0000_0010);
+    check_registers();
+  endtask
+
+  task automatic run_r5();
+    write_table(0, overhead_word(1'b1, 1'b0, 2'd0, 3'd0, 2'd0, 3'd3, 10'h155, 10'h155));
+    write_table(1, overhead_word(1'b1, 1'b1, 2'd0, 3'd1, 2'd0, 3'd3, 10'h255, 10'h255));
+    write_format(3, 0, standard_format(3, 0));
+    write_row(3, 'h155, '1);
+    write_row(3, 'h255, '1);
+    push_lookup(single(0, 0, 0));
+    push_lookup(single(1, 1, 'h255 << 1));
+    drain();
+    write_row(3, 'h155, 128'h1 << 77);
+    write_row(3, 'h255, 128'h1 << 5);
+    push_lookup(single(2, 0, 0));
+    push_lookup(single(3, 1, 'h255 << 1));
+    push_lookup(single(0, 1, ('h255 << 1) | 1));
+    drain();
+    check_row(3, 'h155);
+    check_row(3, 'h255);
+    check_registers();
+  endtask
+
+  task automatic run_r7();
+    axi_op op;
+
+    setup_workload(2, 1'b1);
+    settle();
+
+    // results 0 and 2 on every cycle, result 1 now and then, result 3 never
+    gen_hit_percent[1] = 20;
+    gen_hit_percent[3] = 0;
+    traffic_mode = TRAFFIC_GENERATED;
+    wait_cycles(10);
+    for (int i = 0; i < 6; i++) begin
+      check_row(4 + i % 2, int'(WORKLOAD_ROW[1]) + i % 2);
+      check_row(7, int'(WORKLOAD_ROW[3]) + i % 2);
+    end
+
+    // a row write on the idle bank 7, then lookups of it
+    write_row(7, int'(WORKLOAD_ROW[3]), random_row());
+    settle();
+    gen_hit_percent[3] = 50;
+    wait_cycles(40);
+    gen_hit_percent[3] = 0;
+    write_row(7, int'(WORKLOAD_ROW[3]) + 1, random_row());
+    op = new_write(row_cmd_addr(5), row_cmd_word(1'b0, WORKLOAD_ROW[1] + 10'd1));
+    axi_queue.push_back(op);
+    axi_wait(op);
+    gen_hit_percent[3] = 100;
+    gen_hit_percent[1] = 0;
+    for (int w = 0; w < 4; w++) begin
+      cfg_read(readback_addr(5, w));
+    end
+    settle();
+    wait_cycles(20);
+    traffic_mode = TRAFFIC_IDLE;
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_random();
+    logic [9:0] rows_used [2];
+    int         active_tables;
+
+    rows_used = '{10'h0A0, 10'h2A1};
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      write_format(bank, 0, standard_format(bank, 0));
+      write_format(bank, 1, standard_format(bank, 1));
+      write_row(bank, rows_used[0], random_row());
+      write_row(bank, rows_used[1], random_row());
+    end
+    for (int w = 0; w < FORMAT_WORDS; w++) begin
+      cfg_write(format_addr(random_below(NUM_BANKS), 2, w), random_word() & 32'hB5AD_6B5A);
+    end
+
+    // random tables over the two written rows, some of them unusable
+    for (int t = 0; t < TABLES; t++) begin
+      logic        indirect;
+      logic [1:0]  size;
+      logic [2:0]  shift;
+      logic [9:0]  base_row;
+      logic [31:0] word;
+      indirect = random_word()[0];
+      size = 2'(random_below(3));
+      shift = size == 0 ? 3'(random_below(5)) : 3'd0;
+      base_row = rows_used[random_below(2)];
+      word = overhead_word(1'b1, indirect, size, shift, 2'(random_below(3)), 3'(random_below(8)),
+                           base_row, base_row);
+      random_ptr_base[t] = indirect ? int'(base_row) << shift : 0;
+      random_ptr_span[t] = 1 << shift;
+      if (random_below(100) < 15) begin
+        word = random_word();
+        random_ptr_span[t] = 0;
+      end
+      write_table(t, word);
+      if (table_usable(word) && random_ptr_span[t] == 0) begin
+        word[0] = 1'b0;
+        write_table(t, word);
+      end
+    end
+
+    // lookups, with register and row accesses mixed in
+    settle();
+    traffic_mode = TRAFFIC_RANDOM;
+    for (int i = 0; i < 40; i++) begin
+      int choice;
+      choice = random_below(6);
+      case (choice)
+        0: cfg_read(ADDR_STATUS);
+        1: cfg_read(ADDR_ERROR_COUNT);
+        2: begin
+          int bank;
+          bank = random_below(NUM_BANKS);
+          write_row(bank, rows_used[random_below(2)], random_row());
+        end
+        3: check_row(random_below(NUM_BANKS), rows_used[random_below(2)]);
+        4: cfg_write(format_addr(random_below(NUM_BANKS), random_below(3), random_below(FORMAT_WORDS)),
+                     random_word());
+        default: begin
+          int t;
+          logic [31:0] word;
+          t = random_below(TABLES);
+          word = model.overhead[t];
+          if (table_usable(word)) begin
+            word[8:7] = 2'(random_below(4));
+            write_table(t, word);
+          end
+        end
+      endcase
+      wait_cycles(random_below(20));
+    end
+    traffic_mode = TRAFFIC_IDLE;
+    drain();
+    check_registers();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Start and end of a run
+
+  function automatic void end_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d failures", test_name, failures);
+      $display("BENCH FAIL");
+      $error("%s failed", test_name);
+    end
+    $finish;
+  endfunction
+
+  task automatic finish_run();
+    settle();
+    drain();
+    if (axi_queue.size() > 0 || write_state != CHANNEL_IDLE || read_state != CHANNEL_IDLE) begin
+      fail("AXI accesses left over at the end of the run");
+    end
+    if (in_flight.size() > 0) begin
+      fail($sformatf("%0d packets never appeared on op_", in_flight.size()));
+    end
+    if (max_latency == 0) begin
+      fail("no packet was seen");
+    end
+    end_run();
+  endtask
+
+  initial begin
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    cycle_limit = test_name == "r3" ? 12000 : 9000;
+
+    cycle = 0;
+    failures = 0;
+    finished = 1'b0;
+    model = new();
+    pending = null;
+    pending_start = 0;
+    pending_commit = 0;
+    pending_commit_set = 1'b0;
+    for (int i = 0; i < RING; i++) begin
+      expect_kind[i] = EXPECT_NONE;
+      expect_first[i] = '0;
+      expect_second[i] = '0;
+      expect_either[i] = 1'b0;
+      expect_presented[i] = 0;
+    end
+    for (int i = 0; i < HISTORY; i++) begin
+      status_history[i] = '0;
+      count_history[i] = '0;
+      error_shown[i] = 1'b0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      hv_history[i] = '0;
+    end
+    in_flight.delete();
+    max_latency = 0;
+    measure_from = 0;
+    measure_to = 0;
+    measured_sets = 0;
+    measured_rows = 0;
+    traffic_mode = TRAFFIC_IDLE;
+    script.delete();
+    gen_valid_percent = 0;
+    for (int j = 0; j < RESULTS; j++) begin
+      gen_hit_percent[j] = 0;
+      gen_table[j] = 0;
+      gen_ptr_base[j] = 0;
+      gen_ptr_span[j] = 1;
+      gen_error_percent[j] = 0;
+    end
+    for (int t = 0; t < TABLES; t++) begin
+      random_ptr_base[t] = 0;
+      random_ptr_span[t] = 0;
+    end
+    axi_queue.delete();
+    write_op = null;
+    read_op = null;
+    write_state = CHANNEL_IDLE;
+    read_state = CHANNEL_IDLE;
+    outstanding_before = 1'b0;
+    judge_axi = 1'b0;
+    judge_axi_from = 0;
+    hv_judge_from = 0;
+    power_up_done = 1'b0;
+
+    // inputs at power-up, both resets applied
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_reset_want = 1'b1;
+    cfg_reset_want = 1'b1;
+    core_reset_seen = 1'b1;
+    core_reset_active = 1'b1;
+    core_reset_start = 0;
+    core_reset_end = 0;
+    cfg_reset_seen = 1'b0;
+    cfg_reset_active = 1'b0;
+    cfg_reset_start = 0;
+    cfg_reset_end = 0;
+    mr_valid = 1'b0;
+    mr_hit = '0;
+    mr_ptr = '0;
+    mr_table = '0;
+    hv_in = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    bench_ready = 1'b1;
+
+    // Both resets are held for 20 core cycles. AXI outputs are judged only after the cfg
+    // reset has ended, because the flops start from random states in gate-level runs.
+    wait_cycles(20);
+    core_reset_want = 1'b0;
+    cfg_reset_want = 1'b0;
+    while (cfg_rst_n !== 1'b1 || core_rst_n !== 1'b1) begin
+      tick();
+    end
+    power_up_done = 1'b1;
+    hv_judge_from = cycle + 2;
+    judge_axi_from = cycle + 4;
+    wait_cycles(6);
+
+    case (test_name)
+      "workload": run_workload();
+      "shapes": run_shapes();
+      "axi": run_axi();
+      "errors": run_errors();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "r1": run_r1();
+      "r2": run_r2();
+      "r3": run_r3();
+      "r5": run_r5();
+      "r7": run_r7();
+      "random": run_random();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
