@@ -80,8 +80,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/yreka_adf.func.sdc",
-      "constraints/yreka_adf.shift.sdc"
+      "constraints/yreka_adf.func.sdc"
     ]
   },
   "goal": {

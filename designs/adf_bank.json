@@ -68,8 +68,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/adf_bank.func.sdc",
-      "constraints/adf_bank.shift.sdc"
+      "constraints/adf_bank.func.sdc"
     ]
   },
   "goal": {

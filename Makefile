@@ -1,0 +1,122 @@
+# Yreka-ADF build: synthesis and physical flow of the bank partition and the top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+# The thread count reaches the tools through the environment, so changing it reruns nothing.
+export THREADS ?= 6
+OPENROAD := openroad -exit -no_init -threads $$THREADS
+OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $$THREADS
+YOSYS := yosys -c
+
+LEVELS := adf_bank yreka_adf
+CORNERS := SS TT FF
+
+# RTL lists, kept once in the sign-off design files
+design_file_adf_bank := designs/adf_bank.json
+design_file_yreka_adf := design.json
+rtl_files = $(shell jq -r '.files[]' $(design_file_$(1)))
+blackboxes_yreka_adf := adf_bank
+
+# Inputs shared by every OpenROAD stage of a level, the top's including the bank's abstract.
+# The floorplan and power stages also read the level's own script of that name.
+flow_lib := $(wildcard flow/lib/*.tcl)
+abstract_adf_bank := build/adf_bank/abstract/adf_bank.lef \
+  $(foreach corner,$(CORNERS),build/adf_bank/abstract/adf_bank_$(corner).lib)
+views_yreka_adf := $(abstract_adf_bank)
+level_inputs = $(flow_lib) flow/$(1)/setup.tcl constraints/$(1).func.sdc $(views_$(1))
+
+# $(call stage,LEVEL,NAME,OUTPUTS,INPUTS,COMMAND) runs COMMAND, logged to
+# build/LEVEL/logs/NAME.log, unless every output exists and the hash of COMMAND and of the
+# content of INPUTS equals the one stored when NAME last succeeded.
+define stage
+	@mkdir -p build/$(1)/stamps build/$(1)/logs
+	@for input in $(4); do test -e $$input || { echo "$(2)-$(1): missing $$input"; exit 1; }; done
+	@hash=$$( { echo '$(5)'; cat $(4); } | sha256sum | cut -d' ' -f1 ); \
+	built=1; for output in $(3); do test -e $$output || built=0; done; \
+	if [ $$built = 1 ] && [ "$$hash" = "$$(cat build/$(1)/stamps/$(2) 2>/dev/null)" ]; then \
+	  echo "$(2)-$(1): up to date"; \
+	else \
+	  rm -f build/$(1)/stamps/$(2); \
+	  echo '$(2)-$(1): $(5)'; \
+	  start=$$(date +%s); \
+	  if ! $(5) > build/$(1)/logs/$(2).log 2>&1; then \
+	    tail -n 30 build/$(1)/logs/$(2).log; echo "$(2)-$(1): failed"; exit 1; \
+	  fi; \
+	  echo "$(2)-$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo "$$hash" > build/$(1)/stamps/$(2); \
+	fi
+endef
+
+# Stage targets are not declared phony, since make looks up no pattern rule for a phony
+# target. No file carries their names, so they are always checked.
+.PHONY: place ci-place abstract-adf_bank clean-flow
+.SECONDARY:
+
+place: place-adf_bank abstract-adf_bank place-yreka_adf
+
+# Synthesis
+synth-%:
+	@test -n "$(call rtl_files,$*)" || { echo "synth-$*: no RTL list in $(design_file_$*)"; exit 1; }
+	$(call stage,$*,1_synth,build/$*/1_synth.v,flow/synth.tcl $(flow_lib) $(design_file_$*) $(call rtl_files,$*),\
+	  LEVEL=$* SYNTH_FILES="$(call rtl_files,$*)" SYNTH_BLACKBOXES="$(blackboxes_$*)" $(YOSYS) flow/synth.tcl)
+
+# Floorplan, power grid and placement
+# The top's floorplan reads the bank's abstract, so it waits for it.
+floorplan-yreka_adf: abstract-adf_bank
+
+floorplan-%: synth-%
+	$(call stage,$*,2_floorplan,build/$*/2_floorplan.odb,\
+	  flow/stages/floorplan.tcl flow/$*/floorplan.tcl build/$*/1_synth.v $(call level_inputs,$*),\
+	  LEVEL=$* $(OPENROAD) flow/stages/floorplan.tcl)
+
+power-%: floorplan-%
+	$(call stage,$*,3_power,build/$*/3_power.odb,\
+	  flow/stages/power.tcl flow/$*/power.tcl build/$*/2_floorplan.odb $(call level_inputs,$*),\
+	  LEVEL=$* $(OPENROAD) flow/stages/power.tcl)
+
+place-%: power-%
+	$(call stage,$*,4_place,build/$*/4_place.odb,\
+	  flow/stages/place.tcl build/$*/3_power.odb $(call level_inputs,$*),\
+	  LEVEL=$* $(OPENROAD) flow/stages/place.tcl)
+	$(call stage,$*,4_place_image,build/$*/reports/4_place.png,\
+	  flow/stages/image.tcl build/$*/4_place.odb,\
+	  LEVEL=$* STAGE=4_place $(OPENROAD_GUI) flow/stages/image.tcl)
+
+# Bank abstract for the top, one corner a session, from the SDC without a driving cell
+abstract-adf_bank: $(foreach corner,$(CORNERS),abstract-adf_bank-$(corner))
+
+abstract-adf_bank-%: place-adf_bank
+	$(call stage,adf_bank,abstract_$*,build/adf_bank/abstract/adf_bank_$*.lib $(if $(filter SS,$*),build/adf_bank/abstract/adf_bank.lef),\
+	  flow/stages/abstract.tcl build/adf_bank/4_place.odb $(call level_inputs,adf_bank),\
+	  LEVEL=adf_bank CORNER=$* TIMING_VIEWS=1 $(OPENROAD) flow/stages/abstract.tcl)
+
+# CI: the bank through global placement, failing on an unmatched constraint, an
+# unconstrained endpoint, an illegal macro or an unconnected supply. It always runs.
+ci-place: power-adf_bank
+	@mkdir -p build/adf_bank/logs
+	LEVEL=adf_bank $(OPENROAD) flow/stages/ci_place.tcl \
+	  > build/adf_bank/logs/ci_place.log 2>&1 || { tail -n 40 build/adf_bank/logs/ci_place.log; exit 1; }
+	@grep -h "^CI " build/adf_bank/logs/ci_place.log
+
+clean-flow:
+	rm -rf $(foreach level,$(LEVELS),build/$(level))
+
+# Continuous integration, the README's test command. The function checks of both levels
+# run beside the bank's flow; then the early sign-off of both levels and the floorplan
+# targets on the bank placed by ci-place.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+.PHONY: ci ci-function-adf_bank ci-function-yreka_adf ci-early
+
+ci: ci-function-yreka_adf ci-function-adf_bank ci-early
+
+ci-function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/ci/$*
+
+ci-early: ci-place synth-yreka_adf abstract-adf_bank
+	signoff run signoff/adf_bank.toml --early build/adf_bank/4_global.odb --out build/ci/adf_bank.early
+	signoff run signoff/yreka_adf.toml --early build/yreka_adf/1_synth.v --out build/ci/yreka_adf.early
+	LEVEL=adf_bank CHECK_ODB=build/adf_bank/4_global.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

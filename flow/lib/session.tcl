@@ -1,0 +1,223 @@
+# Start of every OpenROAD session, run from the project root with LEVEL set
+
+set level $::env(LEVEL)
+set build_dir build/$level
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+
+source flow/lib/kit.tcl
+source flow/lib/rc.tcl
+source flow/lib/margins.tcl
+
+# Level settings
+# A level's setup may add views of its own (a hardened block's LEF and Liberty).
+set level_lefs {}
+set level_libs [dict create]
+set sdc_file constraints/$level.func.sdc
+source flow/$level/setup.tcl
+
+# The kit's Liberty puts timing groups on some output pins, which is harmless.
+suppress_message STA 1212
+
+proc read_kit_lefs {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::sram_lef
+  foreach lef $::level_lefs {
+    read_lef $lef
+  }
+}
+
+proc read_kit_liberty {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [kit_liberty $corner] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $::sram_lib
+    if {[dict exists $::level_libs $corner]} {
+      foreach lib [dict get $::level_libs $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+}
+
+# Every pattern must match some cell of the kit's Liberty, so a renamed cell fails here.
+proc set_dont_use_cells {} {
+  set cells {}
+  foreach pattern $::dont_use_patterns {
+    set matched [get_lib_cells -quiet */$pattern]
+    if {[llength $matched] == 0} {
+      error "kit: don't-use pattern $pattern matches no cell"
+    }
+    lappend cells {*}$matched
+  }
+  set_dont_use $cells
+  puts "kit: [llength $cells] library cells are don't-use"
+}
+
+proc set_level_layers {} {
+  set signal [dict get $::signal_layers $::level]
+  set clock [dict get $::clock_layers $::level]
+  set_routing_layers -signal [join $signal -] -clock [join $clock -]
+}
+
+proc open_stage {name corners} {
+  read_kit_liberty $corners
+  read_db $::build_dir/$name.odb
+  read_sdc $::sdc_file
+  set_project_rc
+  set_dont_use_cells
+  set_level_layers
+}
+
+# Every supply pin must be on its net, and with grid set to full or floorplanning, each
+# supply net must be one connected grid. Before legal placement, floorplanning leaves out
+# cells that are not yet on a rail.
+proc check_supplies {grid} {
+  if {$grid ne "none"} {
+    set option [expr {$grid eq "floorplanning" ? "-floorplanning" : ""}]
+    foreach net {VDD VSS} {
+      check_power_grid -net $net -error_file $::report_dir/power_${net}_grid.rpt {*}$option
+    }
+  }
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "power: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    error "power: $unconnected supply pins are not connected"
+  }
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  puts "stage: wrote $::build_dir/$name.odb"
+}
+
+# Reports
+
+proc report_setup {stage} {
+  set file $::report_dir/${stage}_setup.rpt
+  utl::redirectFileBegin $file
+  puts "Setup at $::setup_corner after $stage"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1
+  utl::redirectFileEnd
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  puts [format "report: setup WNS %.1f ps, TNS %.1f ps after %s" $wns $tns $stage]
+}
+
+# Cell counts by kind, with the threshold-voltage share of the logic cells
+proc report_cell_counts {stage} {
+  set counts [dict create]
+  set vt_counts [dict create]
+  set logic_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    switch -glob $name {
+      TAPCELL* { set kind taps }
+      FILLER* - DECAP* { set kind fill }
+      TIE* { set kind ties }
+      SDF* - DFF* { set kind flops }
+      ICG* { set kind clock_gates }
+      BUF* - HB* { set kind buffers }
+      INV* - CKINV* { set kind inverters }
+      default {
+        if {[$master isBlock]} {
+          set kind macros
+        } else {
+          set kind logic
+        }
+      }
+    }
+    dict incr counts $kind
+    if {$kind in {taps fill macros}} {
+      continue
+    }
+    incr logic_cells
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} $name -> suffix]} {
+      dict incr vt_counts $suffix
+    }
+  }
+
+  set file $::report_dir/${stage}_cells.rpt
+  set out [open $file w]
+  puts $out "Cell counts after $stage"
+  foreach kind {flops clock_gates buffers inverters ties logic macros taps fill} {
+    if {[dict exists $counts $kind]} {
+      puts $out [format "  %-12s %7d" $kind [dict get $counts $kind]]
+    }
+  }
+  puts $out [format "  %-12s %7d (every cell but taps, fill and macros)" cells $logic_cells]
+  puts $out "Threshold-voltage share of those cells"
+  foreach flavour $::vt_flavours {
+    set suffix [dict get $::vt_suffix $flavour]
+    set count [expr {[dict exists $vt_counts $suffix] ? [dict get $vt_counts $suffix] : 0}]
+    set share [expr {$logic_cells > 0 ? 100.0 * $count / $logic_cells : 0.0}]
+    puts $out [format "  %-12s %7d %5.1f%%" $flavour $count $share]
+    if {$flavour eq "SLVT"} {
+      set slvt_share $share
+    }
+  }
+  if {$slvt_share > $::slvt_cap_pct} {
+    puts $out "SLVT share over the $::slvt_cap_pct% cap"
+  }
+  close $out
+  puts "report: $logic_cells cells, [format %.1f $slvt_share]% SLVT (cap $::slvt_cap_pct%)"
+  return $slvt_share
+}
+
+# Standard-cell area (taps included) over the row area, which is the core less macros
+# and their halos
+proc report_utilization {stage} {
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_um2 [expr {$cell_area / $dbu / $dbu}]
+  set row_um2 [expr {$row_area / $dbu / $dbu}]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set file $::report_dir/${stage}_area.rpt
+  set out [open $file w]
+  puts $out "Area after $stage"
+  puts $out [format "  die          %.2f x %.2f um" \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+  puts $out [format "  core         %.2f x %.2f um" \
+    [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+  puts $out [format "  row area     %.1f um2" $row_um2]
+  puts $out [format "  cell area    %.1f um2 (taps included)" $cell_um2]
+  puts $out [format "  utilization  %.1f%%" [expr {100.0 * $cell_um2 / $row_um2}]]
+  close $out
+  puts [format "report: cell area %.1f um2, utilization %.1f%%" $cell_um2 \
+    [expr {100.0 * $cell_um2 / $row_um2}]]
+}

@@ -1,0 +1,21 @@
+# Abstract of a placed block for the level above: LEF, and Liberty for one corner
+source flow/lib/session.tcl
+
+# One corner a session, because with several loaded every view gets the slow corner's
+# clock-to-output. The SDC is read with TIMING_VIEWS=1, which drops set_driving_cell, or
+# the writer would fold the port driver into every arc.
+set corner $::env(CORNER)
+if {![info exists ::env(TIMING_VIEWS)] || $::env(TIMING_VIEWS) != 1} {
+  error "abstract: run with TIMING_VIEWS=1"
+}
+open_stage 4_place [list $corner]
+estimate_parasitics -placement
+
+set abstract_dir $build_dir/abstract
+file mkdir $abstract_dir
+write_timing_model -library_name ${level}_$corner -cell_name $level \
+  $abstract_dir/${level}_$corner.lib
+
+if {$corner eq $setup_corner} {
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
+}
