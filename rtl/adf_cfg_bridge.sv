@@ -116,19 +116,26 @@ module adf_cfg_bridge
   end
 
   // bank answers
+  // The OR of the eight answers is registered in the spine before the bridge uses it,
+  // because the east banks are about 400 um from the bridge and one cycle cannot carry
+  // their answer through the OR and the response mux.
+  logic [31:0] answer_rdata;
   logic        bank_ack;
   logic        bank_error;
   logic [31:0] bank_rdata;
 
   always_comb begin
-    bank_rdata = '0;
+    answer_rdata = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_rdata = bank_rdata | cfg_rdata[32*b +: 32];
+      answer_rdata = answer_rdata | cfg_rdata[32*b +: 32];
     end
   end
 
-  assign bank_ack = |cfg_ack;
-  assign bank_error = |(cfg_ack & cfg_error);
+  always_ff @(posedge core_clk) begin
+    bank_ack <= rst_n & (|cfg_ack);
+    bank_error <= |(cfg_ack & cfg_error);
+    bank_rdata <= answer_rdata;
+  end
 
   // handshake and bank wait
   logic decode;
