@@ -2,7 +2,8 @@
 // A request from the slave is taken into core registers and shows busy until its
 // acknowledge falls again. In the next cycle the address is decoded: top registers are
 // read or written at once, unmapped addresses answer DECERR, and bank window accesses
-// go out as a one-cycle cfg_valid and wait for the bank's cfg_ack.
+// go out as a one-cycle cfg_valid, registered twice on the way, and wait for the bank's
+// cfg_ack.
 module adf_cfg_bridge
   import adf_pkg::*;
 (
@@ -25,6 +26,8 @@ module adf_cfg_bridge
   output logic [4:0]                   status_clear,
   output logic [3:0]                   count_write,
   output logic                         timeout,
+  output logic [31:0]                  write_data,
+  output logic [3:0]                   write_strobe,
   output logic                         cfg_valid,
   output logic                         cfg_write,
   output logic [BANK_BITS-1:0]         cfg_bank,
@@ -139,6 +142,7 @@ module adf_cfg_bridge
 
   // handshake and bank wait
   logic decode;
+  logic bank_request;
   logic bank_wait;
   logic top_done;
   logic bank_done;
@@ -149,7 +153,7 @@ module adf_cfg_bridge
   always_ff @(posedge core_clk) begin
     bridge_busy <= rst_n & (take | (bridge_busy & ~(bridge_ack & ~bridge_req)));
     decode <= rst_n & take;
-    cfg_valid <= rst_n & decode & bank_hit;
+    bank_request <= rst_n & decode & bank_hit;
     bank_wait <= rst_n & ((decode & bank_hit) | (bank_wait & ~bank_ack));
     bridge_ack <= rst_n & (top_done | bank_done | (bridge_ack & bridge_req));
   end
@@ -173,12 +177,20 @@ module adf_cfg_bridge
   assign status_clear = (top_write & status_hit & access_wstrb[0]) ? access_wdata[4:0] : 5'b00000;
   assign count_write = (top_write & count_hit) ? access_wstrb : 4'b0000;
   assign timeout = bank_done & bank_error;
+  assign write_data = access_wdata;
+  assign write_strobe = access_wstrb;
 
   // bank configuration bus
-  assign cfg_write = access_write;
-  assign cfg_bank = access_addr[14:12];
-  assign cfg_addr = access_addr[9:2];
-  assign cfg_wdata = access_wdata;
-  assign cfg_wstrb = access_wstrb;
+  // The bus is registered once more in the spine, because the east banks are about
+  // 400 um from the bridge and one cycle cannot carry it there. The access registers
+  // hold still until the acknowledge, so the copy needs no enable.
+  always_ff @(posedge core_clk) begin
+    cfg_valid <= rst_n & bank_request;
+    cfg_write <= access_write;
+    cfg_bank <= access_addr[14:12];
+    cfg_addr <= access_addr[9:2];
+    cfg_wdata <= access_wdata;
+    cfg_wstrb <= access_wstrb;
+  end
 
 endmodule

@@ -82,6 +82,8 @@ module yreka_adf
   logic                           cfg_write;
   logic [31:0]                    cfg_wdata;
   logic [3:0]                     cfg_wstrb;
+  logic [31:0]                    write_data;
+  logic [3:0]                     write_strobe;
 
   adf_overhead u_overhead (
     .core_clk    (core_clk),
@@ -89,8 +91,8 @@ module yreka_adf
     .scan_en     (scan_en),
     .write       (overhead_write),
     .write_table (overhead_table),
-    .wstrb       (cfg_wstrb),
-    .wdata       (cfg_wdata),
+    .wstrb       (write_strobe),
+    .wdata       (write_data),
     .words       (overhead)
   );
 
@@ -188,6 +190,8 @@ module yreka_adf
     .status_clear   (status_clear),
     .count_write    (count_write),
     .timeout        (timeout),
+    .write_data     (write_data),
+    .write_strobe   (write_strobe),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
     .cfg_bank       (cfg_bank),
@@ -256,7 +260,7 @@ module yreka_adf
     .timeout      (timeout),
     .status_clear (status_clear),
     .count_write  (count_write),
-    .wdata        (cfg_wdata),
+    .wdata        (write_data),
     .status       (status),
     .error_count  (error_count)
   );
