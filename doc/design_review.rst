@@ -4,7 +4,8 @@ Yreka-ADF design review
 The plan of the block was reviewed against the requirements before any design work, by reviewers
 who had no part in it. Each finding was shown with a concrete failing case, and the plan was fixed
 before the specification was written, so the specification already carries every fix below. The
-last column is filled in as the covering runs land.
+last column gives what the covering runs showed at the trial netlist (commit 699003f), and what
+has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ last column is filled in as the covering runs land.
      - Every clock gate's enable includes its domain's reset.
      - Bench run r1: a core reset alone in mid-traffic with tables enabled, then a hit on each
        formerly enabled table gives no bytes and ``op_error``. Four-state reset simulation.
-     - not yet run
+     - r1 passes on the RTL. Four-state reset simulation not yet run.
    * - R2
      - high
      - A configuration reset alone drops the request while the core side still holds a queued row
@@ -37,7 +38,7 @@ last column is filled in as the covering runs land.
        flight completes without an AXI response.
      - Bench run r2: a configuration reset while a row write waits for an idle slot, then a status
        read and an overhead write in the first cycle after the reset.
-     - not yet run
+     - r2 passes on the RTL.
    * - R3
      - medium
      - A row access waits for a cycle in which its bank has no lookup. Under the sustained
@@ -46,7 +47,7 @@ last column is filled in as the covering runs land.
        row unchanged and sets STATUS bit 4.
      - Bench run r3: a row write during the all-banks workload ends with SLVERR after the limit,
        the row is unchanged, the bit is set, and the next access works.
-     - not yet run
+     - r3 passes on the RTL.
    * - R4
      - medium
      - The kit's flow lists SDF scan flops and ICG clock gates as don't-use, and the technology
@@ -56,7 +57,9 @@ last column is filled in as the covering runs land.
        them, so the set-up removes cells and adds none.
      - First synthesis: no SDF or ICG cell outside the clock-gate wrapper. Scan shift simulation
        through every chain. Floorplan and scan check in CI.
-     - not yet run
+     - The floorplan check finds no SDF or ICG cell outside the wrapper in the bank's
+       synthesized netlist (176 wrapper gates). Scan shift simulation not yet run, since chains
+       are not stitched.
    * - R5
      - medium
      - The kit's SRAM model ORs each write into the old row. A row written as all ones and
@@ -66,7 +69,7 @@ last column is filled in as the covering runs land.
        simulated. Read data is chosen by a registered SRAM index and never ORed.
      - Bench run r5: a row rewritten with fewer ones, then a lookup and a read-back. Gate-level
        runs in sign-off.
-     - not yet run
+     - r5 passes on the RTL. Gate-level runs not yet run.
    * - R6
      - medium
      - Decoding the format in stage 5 and carrying 1,088 one-hot selects through stages 5 and 6
@@ -76,7 +79,8 @@ last column is filled in as the covering runs land.
        from the first synthesis so that no chain exceeds 1,000 flops.
      - First synthesis cell and flop counts per bank. Scan shift simulation through every chain.
        Chain lengths in the floorplan and scan check.
-     - not yet run
+     - First synthesis: 3,223 flops per bank, so four chains of at most 806. Chains not yet
+       stitched.
    * - R7
      - medium
      - A bank with no lookup row in a packet's slot, or one that serves an AXI row read there,
@@ -86,7 +90,7 @@ last column is filled in as the covering runs land.
        unless it holds a lookup row.
      - Bench run r7: packets that leave banks idle while those banks serve AXI row reads. The bytes
        match the model and ``op_error`` stays low.
-     - not yet run
+     - r7 passes on the RTL.
    * - R8
      - medium
      - The single merge stage carried the westmost slice about 470 um through four OR columns,
@@ -97,7 +101,7 @@ last column is filled in as the covering runs land.
        get 75% of the period outside.
      - Placed timing at SS in the trial runs. The bench latency figure, held to nine by the
        limits.
-     - not yet run
+     - Placed at SS: bank WNS +57.3 ps, top +47.6 ps. Bench latency 9 in every run.
    * - R9
      - medium (reported high)
      - The header vector and ``op_`` segment figures left out clock-to-output and setup at SS
@@ -108,11 +112,12 @@ last column is filled in as the covering runs land.
        mean.
      - Placed timing at SS in the trial runs. Sign-off slack and clock checks on the first full
        run.
-     - not yet run
+     - Placed port paths meet at SS with ideal clocks. Clock checks wait for the clock tree.
    * - R10
      - low
      - Two 98 um bank rows, a 100 um spine and two edge channels give 304 to 308 um, not the 300 um
        first stated.
      - The die is stated as about 510 x 305 um (1.67:1).
      - Floorplan script and the die area at RTL freeze.
-     - not yet run
+     - Floorplan script: die 509.76 x 309.15 um (1.65:1). Die area joins the limits at RTL
+       freeze.

@@ -547,6 +547,37 @@ Of a bank's 25,000 cells, the crossbar alone is 512 output bits of 16:1 muxes, a
 at eleven cells a bit. The rest (decode, alignment, selection, read-back, fan-out buffering, taps
 and repair) can't be counted better before synthesis, so the first synthesis replaces the plan.
 
+The first synthesis and placement at 909 ps replaced the plan as follows (``make place`` at
+commit 699003f, cells without taps, fill and SRAMs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Synthesized
+     - Placed
+     - Flops
+   * - ``adf_bank``, each of eight
+     - 17,458
+     - 17,417
+     - 3,223
+   * - ``yreka_adf`` own logic
+     - about 15,400
+     - about 31,100
+     - about 4,850
+   * - Whole design
+     - about 155,000
+     - about 170,000
+     - about 30,600
+
+The bank's crossbar and format select map to wide AOI and OA cells, so a bank is 30% smaller
+than planned. The top's placed count is twice its synthesized one, because about 16,000
+repeaters drive the header vector and the merge wires along the spine. ``NUM_BANKS`` = 8, the
+largest legal value, comes nearest the 217,000 first planned (seven banks would give about
+150,000 placed), so the planned size of the design is corrected to about 170,000 placed cells:
+17,500 a bank and 31,000 in the top. Nothing was added to reach a size.
+
 Bank area and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

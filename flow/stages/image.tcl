@@ -9,6 +9,11 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+
+# The top's cells are too small to draw at this width, so its picture shows placement density.
+if {$level eq "yreka_adf"} {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 gui::fit
 
 # The area must be given, or the offscreen view has no size and nothing is written.

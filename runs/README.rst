@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is at SS (0.63 V, 100 C) with
+5% OCV and 27 ps of setup uncertainty, against ideal clocks, in ps. Placement figures use
+placement wire estimates and global-route figures the trial route's parasitics. Hold, DRC
+and extraction figures come with the clock tree and routing stages, which have not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 8 8 8 10 8 18
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - bank, RTL without the bank number register (`bank-place-bank-id`_)
+     - adf_bank
+     - placement
+     - -86.0
+     - -2,067
+     - not run
+     - not run
+     - not run
+     - 121.00 x 98.00 um
+   * - bank, bank number registered, scan_en timed as an input (`bank-place-bank-id`_)
+     - adf_bank
+     - placement
+     - +60.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 120.96 x 99.36 um, 53.3%
+   * - bank, commit b4405f2, scan_en held by case analysis
+     - adf_bank
+     - placement
+     - +57.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 120.96 x 99.36 um, 53.0%
+   * - top, before commit dfd40d7 (`top-global-route-config-answers`_)
+     - yreka_adf
+     - trial global route
+     - -101.4
+     - -1,540
+     - not run
+     - 0
+     - not run
+     - 509.76 x 309.15 um
+   * - top, commit dfd40d7, answers registered (`top-global-route-config-answers`_)
+     - yreka_adf
+     - trial global route
+     - -118.5
+     - -234.9
+     - not run
+     - 0
+     - not run
+     - 509.76 x 309.15 um
+   * - top, commit 699003f, bus registered too
+     - yreka_adf
+     - trial global route
+     - TOPWNS
+     - TOPTNS
+     - not run
+     - TOPOVF
+     - not run
+     - 509.76 x 309.15 um
+
+.. _bank-place-bank-id: bank-place-bank-id.rst
+.. _top-global-route-config-answers: top-global-route-config-answers.rst
