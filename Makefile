@@ -120,3 +120,6 @@ ci-early: ci-place synth-yreka_adf abstract-adf_bank
 	signoff run signoff/adf_bank.toml --early build/adf_bank/4_global.odb --out build/ci/adf_bank.early
 	signoff run signoff/yreka_adf.toml --early build/yreka_adf/1_synth.v --out build/ci/yreka_adf.early
 	LEVEL=adf_bank CHECK_ODB=build/adf_bank/4_global.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Back end: clock tree, routing and finish
+-include flow/back_end.mk
