@@ -1,8 +1,8 @@
 // Reference model of the Yreka-ADF lookup function and register map
 package adf_model_pkg;
 
-  // This release has eight banks. The model keeps its own copy of the count, so it does not
-  // follow the RTL package by accident.
+  // The model keeps its own bank count rather than importing the RTL package, because it must
+  // not follow a change of the design by accident.
   localparam int NUM_BANKS = 8;
 
   localparam int TABLES = 16;
@@ -174,8 +174,7 @@ package adf_model_pkg;
     return {15'd0, write, 6'd0, row};
   endfunction
 
-  // Lookup set and configuration state of the whole block. The bench keeps one copy for the
-  // settled state and a second one while a configuration write is in flight.
+  // lookup and configuration state
   class adf_model;
 
     logic [31:0]  overhead [TABLES];
@@ -360,7 +359,7 @@ package adf_model_pkg;
       end
     endfunction
 
-    // A row command that finds no idle slot leaves the row and READBACK alone.
+    // A timed-out row command leaves the row and READBACK alone.
     function logic [1:0] write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb,
                                logic timed_out = 1'b0);
       reg_decode_t target;

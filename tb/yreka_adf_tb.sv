@@ -140,7 +140,7 @@ module yreka_adf_tb;
   endfunction
 
   //--------------------------------------------------------------------------------------------
-  // Reference model, and a second copy while a configuration access is in flight
+  // Reference model and in-flight copy
 
   adf_model model;
   adf_model pending;
@@ -193,6 +193,13 @@ module yreka_adf_tb;
   logic         error_shown [HISTORY];
   logic [HV_BITS-1:0] hv_history [4];
   int           hv_judge_from;
+
+  // run totals
+  int           packets_seen;
+  int           error_packets_seen;
+  int           rows_seen;
+  int           slots_seen;
+  int           accesses_seen;
 
   // workload figures
   int           measure_from;
@@ -263,6 +270,10 @@ module yreka_adf_tb;
               pending.account(packet);
             end
           end
+          packets_seen = packets_seen + 1;
+          error_packets_seen = error_packets_seen + int'(packet.error);
+          rows_seen = rows_seen + int'(packet.rows_read);
+          slots_seen = slots_seen + $countones(packet.byte_valid);
           if (matched && cycle >= measure_from && cycle < measure_to) begin
             measured_sets = measured_sets + 1;
             measured_rows = measured_rows + int'(packet.rows_read);
@@ -272,7 +283,7 @@ module yreka_adf_tb;
         end
       endcase
 
-      // latency, matched in order of presentation
+      // latency, in packet order
       if (op_valid === 1'b1 && power_up_done) begin
         if (in_flight.size() == 0) begin
           fail("op_valid with no packet in flight");
@@ -319,7 +330,7 @@ module yreka_adf_tb;
   int gen_ptr_span [RESULTS];
   int gen_error_percent [RESULTS];
 
-  // random run: tables that can be looked up and how
+  // pointers that each random table takes
   int random_ptr_base [TABLES];
   int random_ptr_span [TABLES];
 
@@ -378,14 +389,20 @@ module yreka_adf_tb;
     set.valid = random_below(100) < 90;
     set.hit = '0;
     for (int j = 0; j < RESULTS; j++) begin
-      if (random_below(100) < 60) begin
+      if (random_below(100) < 30) begin
         int table_index;
         int ptr;
+        int choice;
         table_index = random_below(TABLES);
-        if (random_ptr_span[table_index] > 0 && random_below(100) < 85) begin
+        choice = random_below(100);
+        if (random_ptr_span[table_index] == 0 || choice >= 94) begin
+          ptr = random_below(1 << 20);
+        end else if (choice < 80) begin
           ptr = random_ptr_base[table_index] + random_below(random_ptr_span[table_index]);
+        end else if (choice < 88) begin
+          ptr = random_ptr_base[table_index] + random_ptr_span[table_index];
         end else begin
-          ptr = int'(random_word()[19:0]);
+          ptr = random_ptr_base[table_index] - 1;
         end
         set = add_hit(set, j, table_index, ptr);
       end
@@ -429,12 +446,13 @@ module yreka_adf_tb;
   endfunction
 
   function automatic void drive_header();
+    logic [31:0] noise;
     for (int w = 0; w < HV_BITS / 32; w++) begin
       hv_in[32*w +: 32] = random_word();
     end
     hv_history[cycle % 4] = hv_in;
-    scan_in[31:0] = random_word();
-    scan_in[SCAN_CHAINS-1:32] = random_word();
+    noise = random_word();
+    scan_in = {noise[SCAN_CHAINS-33:0], random_word()};
   endfunction
 
   //--------------------------------------------------------------------------------------------
@@ -445,8 +463,8 @@ module yreka_adf_tb;
     logic [15:0] addr;
     logic [31:0] data;
     logic [3:0]  strb;
-    int          aw_delay;
-    int          w_delay;
+    int          address_delay;
+    int          data_delay;
     int          ready_delay;
     logic        with_previous;
     logic        expect_timeout;
@@ -472,8 +490,8 @@ module yreka_adf_tb;
       addr = '0;
       data = '0;
       strb = '0;
-      aw_delay = 0;
-      w_delay = 0;
+      address_delay = 0;
+      data_delay = 0;
       ready_delay = 0;
       with_previous = 1'b0;
       expect_timeout = 1'b0;
@@ -573,6 +591,7 @@ module yreka_adf_tb;
     reg_decode_t target;
     op.resp = resp;
     op.rdata = data;
+    accesses_seen = accesses_seen + 1;
     if (op.core_reset_hit) begin
       if (resp !== RESP_SLVERR) begin
         fail($sformatf("access to %h cut by a core reset answers %b, expected SLVERR", op.addr, resp));
@@ -727,7 +746,7 @@ module yreka_adf_tb;
       return;
     end
 
-    // next access, or a write and a read offered together
+    // next access or pair
     if (write_state == CHANNEL_IDLE && read_state == CHANNEL_IDLE && axi_queue.size() > 0) begin
       axi_op op;
       op = axi_queue.pop_front();
@@ -748,10 +767,10 @@ module yreka_adf_tb;
         s_axi_awaddr = write_op.addr;
         s_axi_wdata = write_op.data;
         s_axi_wstrb = write_op.strb;
-        if (waited >= write_op.aw_delay) begin
+        if (waited >= write_op.address_delay) begin
           s_axi_awvalid = 1'b1;
         end
-        if (waited >= write_op.w_delay) begin
+        if (waited >= write_op.data_delay) begin
           s_axi_wvalid = 1'b1;
         end
         s_axi_bready = write_op.ready_delay == 0;
@@ -808,7 +827,7 @@ module yreka_adf_tb;
         int waited;
         waited = (cycle - read_op.start_cycle) / 2;
         s_axi_araddr = read_op.addr;
-        if (waited >= read_op.aw_delay) begin
+        if (waited >= read_op.address_delay) begin
           s_axi_arvalid = 1'b1;
         end
         s_axi_rready = read_op.ready_delay == 0;
@@ -880,7 +899,7 @@ module yreka_adf_tb;
       core_reset_active = 1'b1;
       core_reset_start = cycle;
 
-      // packets presented after cycle a - 8 are dropped
+      // packets of the last seven cycles are dropped
       while (in_flight.size() > 0 && in_flight[in_flight.size() - 1] > cycle - 8) begin
         void'(in_flight.pop_back());
       end
@@ -927,12 +946,13 @@ module yreka_adf_tb;
 
   // The checks and drives of a cycle run once per falling edge in this block, and the run's
   // sequence waits on its event. Keeping them out of tick() stops them being copied into every
-  // call site.
+  // call site. The falling edge at time zero, which a random start of core_clk can give, is
+  // skipped.
   logic bench_ready = 1'b0;
   event stepped;
 
   always @(negedge core_clk) begin
-    if (bench_ready === 1'b1 && !finished) begin
+    if ($realtime > 0.0 && bench_ready === 1'b1 && !finished) begin
       cycle = cycle + 1;
       check_operands();
       check_header();
@@ -1091,6 +1111,27 @@ module yreka_adf_tb;
     return value;
   endfunction
 
+  // Random sources, with every slot valid in the group that standard_format uses and a few
+  // others. A stripe then seldom drives one slot from two banks, which would hide one bank's bits
+  // behind the other's.
+  function automatic logic [319:0] random_format(int bank, int format);
+    logic [319:0] value;
+    for (int s = 0; s < SLOTS; s++) begin
+      logic in_group;
+      in_group = s / 16 == (bank + format) % 4;
+      value[5*s +: 5] = {in_group || random_below(100) < 4, 4'(random_below(16))};
+    end
+    return value;
+  endfunction
+
+  function automatic logic [319:0] rotated_format(int rotation);
+    logic [319:0] value;
+    for (int s = 0; s < SLOTS; s++) begin
+      value[5*s +: 5] = {1'b1, 4'((s + rotation) % 16)};
+    end
+    return value;
+  endfunction
+
   function automatic int workload_format_number(int bank);
     return bank < 4 ? 0 : bank < 6 ? 1 : bank == 6 ? 2 : 3;
   endfunction
@@ -1109,16 +1150,13 @@ module yreka_adf_tb;
     script.push_back(set);
   endfunction
 
-  task automatic run_script();
+  // queued lookups, once the accesses before them are done
+  task automatic drain();
+    settle();
     traffic_mode = TRAFFIC_SCRIPT;
     while (script.size() > 0) begin
       tick();
     end
-  endtask
-
-  task automatic drain();
-    settle();
-    run_script();
     traffic_mode = TRAFFIC_IDLE;
     wait_cycles(LATENCY + 3);
   endtask
@@ -1171,7 +1209,7 @@ module yreka_adf_tb;
       end
     end
 
-    // generator: every result hits on every cycle
+    // every result hits every cycle
     gen_valid_percent = 100;
     for (int j = 0; j < RESULTS; j++) begin
       gen_hit_percent[j] = 100;
@@ -1187,6 +1225,31 @@ module yreka_adf_tb;
     gen_ptr_base[3] = int'(WORKLOAD_ROW[3]);
     gen_ptr_span[3] = span;
   endfunction
+
+  // Every slot of every bank takes every source byte over four rounds, one in each of the shapes,
+  // axi, errors and random runs. In round r, format f of each bank maps slot s to byte
+  // (s + 4r + f) mod 16 with every slot valid. Each bank is read alone from a row and from its
+  // complement, so every bit of every crossbar path is seen at 0 and at 1.
+  task automatic sweep_sources(int round);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      logic [127:0] value;
+      value = random_row();
+      write_row(bank, 'h3E0, value);
+      write_row(bank, 'h3E1, ~value);
+      for (int f = 0; f < FORMATS; f++) begin
+        write_format(bank, f, rotated_format(4 * round + f));
+      end
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int t = 0; t < TABLES; t++) begin
+        write_table(t, overhead_word(1'b1, 1'b0, 2'd0, 3'd0, 2'(2 * pass + t / 8), 3'(t % 8),
+                                     10'h3E0, 10'h3E1));
+        push_lookup(single(t % RESULTS, t, 0));
+        push_lookup(single((t + 1) % RESULTS, t, 1));
+      end
+      drain();
+    end
+  endtask
 
   //--------------------------------------------------------------------------------------------
   // Runs
@@ -1216,40 +1279,54 @@ module yreka_adf_tb;
     check_registers();
   endtask
 
-  // Every entry shape, sub-row position, base bank and range edge, one table per row below.
   task automatic run_shapes();
-    // index: table, indirect, size, shift, format, base bank, base row, limit
-    int    shape [16][8];
+    // table, indirect, size, shift, format, base bank, base row, limit
+    int         shape [16][8];
+    logic       format_used [NUM_BANKS][FORMATS];
     logic [9:0] base_row;
     logic [9:0] limit;
 
     shape[0]  = '{0,  0, 0, 0, 0, 0, 'h010, 'h011};
-    shape[1]  = '{1,  0, 0, 1, 3, 1, 'h120, 'h120};
-    shape[2]  = '{2,  0, 0, 2, 0, 2, 'h230, 'h230};
+    shape[1]  = '{1,  0, 0, 1, 1, 1, 'h120, 'h120};
+    shape[2]  = '{2,  0, 0, 2, 2, 2, 'h230, 'h230};
     shape[3]  = '{3,  0, 0, 3, 3, 3, 'h340, 'h340};
     shape[4]  = '{4,  0, 0, 4, 0, 4, 'h050, 'h051};
-    shape[5]  = '{5,  1, 0, 2, 3, 5, 'h160, 'h160};
-    shape[6]  = '{6,  1, 0, 0, 0, 6, 'h270, 'h270};
+    shape[5]  = '{5,  1, 0, 2, 1, 5, 'h160, 'h160};
+    shape[6]  = '{6,  1, 0, 0, 2, 6, 'h270, 'h270};
     shape[7]  = '{7,  0, 1, 0, 3, 7, 'h380, 'h381};
     shape[8]  = '{8,  0, 2, 0, 0, 5, 'h090, 'h090};
-    shape[9]  = '{9,  1, 2, 0, 3, 2, 'h1A0, 'h1A0};
-    shape[10] = '{10, 1, 1, 0, 0, 3, 'h2B0, 'h2B0};
+    shape[9]  = '{9,  1, 2, 0, 1, 2, 'h1A0, 'h1A0};
+    shape[10] = '{10, 1, 1, 0, 2, 3, 'h2B0, 'h2B0};
     shape[11] = '{11, 0, 2, 0, 3, 6, 'h3C0, 'h3C0};
     shape[12] = '{12, 0, 1, 0, 0, 0, 'h0D0, 'h0D0};
-    shape[13] = '{13, 1, 0, 4, 3, 7, 'h1E0, 'h1E0};
-    shape[14] = '{14, 0, 0, 0, 0, 1, 'h300, 'h2FF};
+    shape[13] = '{13, 1, 0, 4, 1, 7, 'h1E0, 'h1E0};
+    shape[14] = '{14, 0, 0, 0, 2, 1, 'h300, 'h2FF};
     shape[15] = '{15, 1, 0, 1, 3, 4, 'h0E0, 'h0E0};
 
+    // formats of every stripe
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      write_format(bank, 0, standard_format(bank, 0));
-      write_format(bank, 3, standard_format(bank, 3));
+      for (int f = 0; f < FORMATS; f++) begin
+        format_used[bank][f] = 1'b0;
+      end
+    end
+    for (int t = 0; t < TABLES; t++) begin
+      for (int k = 0; k < (1 << shape[t][2]); k++) begin
+        format_used[(shape[t][5] + k) % NUM_BANKS][shape[t][4]] = 1'b1;
+      end
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int f = 0; f < FORMATS; f++) begin
+        if (format_used[bank][f]) begin
+          write_format(bank, f, standard_format(bank, f));
+        end
+      end
     end
     for (int t = 0; t < TABLES; t++) begin
       write_table(t, overhead_word(1'b1, 1'(shape[t][1]), 2'(shape[t][2]), 3'(shape[t][3]),
                                    2'(shape[t][4]), 3'(shape[t][5]), 10'(shape[t][6]), 10'(shape[t][7])));
     end
 
-    // every row that an in-range entry reads
+    // rows read by in-range entries
     for (int t = 0; t < TABLES; t++) begin
       for (int row = shape[t][6]; row <= shape[t][7]; row++) begin
         for (int k = 0; k < (1 << shape[t][2]); k++) begin
@@ -1262,7 +1339,7 @@ module yreka_adf_tb;
       end
     end
 
-    // each table on every result index, every position, and both range edges
+    // every position and range edge
     for (int t = 0; t < TABLES; t++) begin
       int shift;
       int first;
@@ -1295,8 +1372,10 @@ module yreka_adf_tb;
     push_lookup(add_hit(single(0, 11, 0), 3, 4, 17));
     push_lookup(add_hit(single(1, 12, 0), 2, 10, 'h2B0));
     push_lookup(add_hit(add_hit(single(3, 7, 1), 0, 3, 5), 2, 5, ('h160 << 2) | 3));
-    run_script();
     drain();
+    check_registers();
+
+    sweep_sources(0);
     check_registers();
   endtask
 
@@ -1305,7 +1384,7 @@ module yreka_adf_tb;
     axi_op       read_op_local;
     logic [15:0] unmapped [16];
 
-    // reset values and INFO
+    // reset values
     cfg_read(ADDR_INFO);
     cfg_read(ADDR_STATUS);
     cfg_read(ADDR_ERROR_COUNT);
@@ -1313,7 +1392,7 @@ module yreka_adf_tb;
       cfg_read(overhead_addr(t));
     end
 
-    // every kind, with full and partial strobes
+    // full and partial strobes
     cfg_write(overhead_addr(5), 32'hFFFF_FFFF);
     cfg_write(overhead_addr(5), 32'h1234_5678, 4'b0101);
     cfg_read(overhead_addr(5));
@@ -1327,6 +1406,20 @@ module yreka_adf_tb;
     cfg_read(ADDR_INFO);
     cfg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     cfg_read(ADDR_STATUS);
+    cfg_write(ADDR_ERROR_COUNT, 32'h5A0F_3C96);
+    cfg_read(ADDR_ERROR_COUNT);
+    cfg_write(ADDR_ERROR_COUNT, 32'hA5F0_C369);
+    cfg_read(ADDR_ERROR_COUNT);
+
+    // every overhead bit at both values
+    for (int t = 0; t < TABLES; t++) begin
+      logic [31:0] value;
+      value = random_word();
+      cfg_write(overhead_addr(t), value);
+      cfg_read(overhead_addr(t));
+      cfg_write(overhead_addr(t), ~value);
+      cfg_read(overhead_addr(t));
+    end
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       cfg_write(format_addr(bank, bank % 4, 9), random_word());
       cfg_write(format_addr(bank, (bank + 1) % 4, 0), random_word(), 4'(1 << (bank % 4)));
@@ -1335,18 +1428,8 @@ module yreka_adf_tb;
       cfg_write(stage_addr(bank, bank % 4), random_word(), 4'b1100);
       cfg_read(stage_addr(bank, bank % 4));
     end
-    for (int f = 0; f < FORMATS; f++) begin
-      for (int w = 0; w < FORMAT_WORDS; w++) begin
-        cfg_write(format_addr(3, f, w), random_word());
-      end
-    end
-    for (int f = 0; f < FORMATS; f++) begin
-      for (int w = 0; w < FORMAT_WORDS; w++) begin
-        cfg_read(format_addr(3, f, w));
-      end
-    end
 
-    // rows in each SRAM of a bank, then back-to-back read-back
+    // rows in every SRAM position
     for (int sram = 0; sram < 4; sram++) begin
       write_row(sram * 2, 256 * sram + 17 * sram + 5, random_row());
       write_row(sram * 2 + 1, 256 * sram + 255 - sram, random_row());
@@ -1361,7 +1444,7 @@ module yreka_adf_tb;
     cfg_read(readback_addr(6, 1));
     cfg_read(row_cmd_addr(6));
 
-    // ROW_CMD ignores its strobes, and does nothing with none set
+    // ROW_CMD strobes
     write_row(0, 5, random_row());
     cfg_write(stage_addr(0, 0), 32'h0BAD_F00D);
     cfg_write(row_cmd_addr(0), row_cmd_word(1'b1, 10'd5), 4'b0000);
@@ -1374,7 +1457,7 @@ module yreka_adf_tb;
     cfg_write(row_cmd_addr(0), row_cmd_word(1'b0, 10'd5), 4'b0000);
     cfg_read(readback_addr(0, 0));
 
-    // unmapped addresses, several of which alias mapped ones if decoding is short
+    // Unmapped addresses. Several of them alias a register if the decoder drops address bits.
     unmapped = '{16'h004C, 16'h0080, 16'h0440, 16'h1040, 16'h4000, 16'h7FFC, 16'h8028, 16'h803C,
                  16'h8110, 16'h8204, 16'h8310, 16'h8400, 16'h8500, 16'h8600, 16'h8700, 16'hFFFC};
     foreach (unmapped[i]) begin
@@ -1389,7 +1472,7 @@ module yreka_adf_tb;
     cfg_read(ADDR_STATUS);
     check_row(0, 5);
 
-    // a write and a read of one address offered in one cycle
+    // write and read offered together
     write_op_local = new_write(overhead_addr(9), 32'h0C0F_FEE5);
     read_op_local = new_read(overhead_addr(9));
     read_op_local.with_previous = 1'b1;
@@ -1406,12 +1489,12 @@ module yreka_adf_tb;
     axi_queue.push_back(write_op_local);
     axi_wait(read_op_local);
 
-    // AW ahead of W, W ahead of AW, and slow BREADY and RREADY
+    // split AW and W, slow BREADY and RREADY
     write_op_local = new_write(overhead_addr(10), 32'h1111_2222);
-    write_op_local.w_delay = 3;
+    write_op_local.data_delay = 3;
     axi_queue.push_back(write_op_local);
     write_op_local = new_write(overhead_addr(11), 32'h3333_4444);
-    write_op_local.aw_delay = 2;
+    write_op_local.address_delay = 2;
     axi_queue.push_back(write_op_local);
     write_op_local = new_write(overhead_addr(12), 32'h5555_6666);
     write_op_local.ready_delay = 5;
@@ -1420,7 +1503,7 @@ module yreka_adf_tb;
     read_op_local.ready_delay = 6;
     axi_queue.push_back(read_op_local);
     read_op_local = new_read(overhead_addr(10));
-    read_op_local.aw_delay = 1;
+    read_op_local.address_delay = 1;
     axi_queue.push_back(read_op_local);
     for (int i = 0; i < 6; i++) begin
       axi_queue.push_back(new_read(overhead_addr(11)));
@@ -1430,7 +1513,7 @@ module yreka_adf_tb;
     axi_queue.push_back(read_op_local);
     axi_wait(read_op_local);
 
-    // the overhead words written above, looked up
+    // lookups of a written table
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       write_format(bank, 1, standard_format(bank, 1));
     end
@@ -1440,6 +1523,7 @@ module yreka_adf_tb;
       push_lookup(single(position % RESULTS, 9, position));
     end
     drain();
+    sweep_sources(1);
     check_registers();
   endtask
 
@@ -1449,7 +1533,7 @@ module yreka_adf_tb;
     int          from_accept;
     int          from_response;
 
-    // good tables: 0 over banks 0-3, 1 over 2-3, 2 over 3-4, 3 in bank 4, 4 in bank 5, 13 in bank 1
+    // usable tables
     write_table(0, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'd0, 3'd0, 10'h020, 10'h021));
     write_table(1, overhead_word(1'b1, 1'b0, 2'd1, 3'd0, 2'd1, 3'd2, 10'h120, 10'h120));
     write_table(2, overhead_word(1'b1, 1'b0, 2'd1, 3'd0, 2'd2, 3'd3, 10'h220, 10'h220));
@@ -1465,11 +1549,11 @@ module yreka_adf_tb;
     write_table(9, overhead_word(1'b1, 1'b0, 2'd1, 3'd1, 2'd0, 3'd6, 10'h000, 10'h3FF));
     write_table(10, overhead_word(1'b1, 1'b0, 2'd2, 3'd4, 2'd0, 3'd6, 10'h000, 10'h3FF));
 
-    // range edges: direct up to the last row, and indirect between base and limit
+    // range edges
     write_table(11, overhead_word(1'b1, 1'b0, 2'd0, 3'd0, 2'd1, 3'd6, 10'h001, 10'h3FF));
     write_table(12, overhead_word(1'b1, 1'b1, 2'd0, 3'd2, 2'd2, 3'd7, 10'h100, 10'h101));
 
-    // formats that the tables above use
+    // their formats
     write_format(0, 0, standard_format(0, 0));
     write_format(1, 0, standard_format(1, 0));
     write_format(1, 2, standard_format(1, 2));
@@ -1498,7 +1582,7 @@ module yreka_adf_tb;
     write_row(7, 'h100, random_row());
     write_row(7, 'h101, random_row());
 
-    // each table error alone, and a hit with mr_valid low
+    // table errors alone
     for (int t = 5; t <= 10; t++) begin
       push_lookup(single(t % RESULTS, t, 0));
     end
@@ -1528,7 +1612,7 @@ module yreka_adf_tb;
     cfg_write(ADDR_STATUS, 32'h0000_0003);
     check_registers();
 
-    // bank conflicts: the lowest result keeps the bank, its other rows are still read
+    // bank conflicts
     push_lookup(add_hit(single(0, 0, 0), 1, 1, 0));
     push_lookup(add_hit(single(0, 1, 0), 1, 2, 0));
     push_lookup(add_hit(single(0, 2, 0), 2, 0, 1));
@@ -1543,7 +1627,7 @@ module yreka_adf_tb;
     cfg_write(ADDR_STATUS, 32'h0000_0004, 4'b0001);
     check_registers();
 
-    // byte collisions: banks 4 and 5 share slots 0 to 15
+    // byte collisions in slots 0 to 15
     push_lookup(add_hit(single(0, 3, 0), 1, 4, 0));
     push_lookup(add_hit(single(2, 4, 0), 3, 13, 3));
     push_lookup(add_hit(add_hit(add_hit(single(0, 0, 1), 1, 3, 0), 2, 4, 0), 3, 13, 1));
@@ -1605,7 +1689,7 @@ module yreka_adf_tb;
     end
     model.error_count = count;
 
-    // STATUS cleared under a stream of table errors stays set
+    // STATUS cleared under errors
     traffic_mode = TRAFFIC_GENERATED;
     wait_cycles(12);
     cfg_write(ADDR_STATUS, 32'h0000_0001);
@@ -1614,6 +1698,7 @@ module yreka_adf_tb;
     traffic_mode = TRAFFIC_IDLE;
     wait_cycles(LATENCY + 3);
     check_registers();
+    sweep_sources(2);
   endtask
 
   task automatic run_core_reset();
@@ -1629,13 +1714,13 @@ module yreka_adf_tb;
     end
     check_row(5, int'(WORKLOAD_ROW[1]));
 
-    // errors before the reset, so that STATUS and ERROR_COUNT hold something
+    // errors to be cleared
     push_lookup(single(0, 0, 7));
     push_lookup(add_hit(single(0, 0, 0), 1, 8, 0));
     drain();
     check_registers();
 
-    // a row write queued behind the traffic on bank 1, then the reset in mid-traffic
+    // reset during a queued row write
     settle();
     traffic_mode = TRAFFIC_GENERATED;
     gen_error_percent[2] = 20;
@@ -1651,16 +1736,19 @@ module yreka_adf_tb;
       fail("the row write cut by the core reset was not answered during the reset");
     end
 
-    // an access and a lookup in the first cycle after the reset
+    // first access and lookup after it
     status_read = new_read(ADDR_STATUS);
     axi_queue.push_back(status_read);
     wait_cycles(6);
     traffic_mode = TRAFFIC_IDLE;
     axi_wait(status_read);
+    if (status_read.start_cycle > core_reset_end + 2) begin
+      fail("the first access after the core reset was not offered in time");
+    end
     wait_cycles(LATENCY + 3);
     check_registers();
 
-    // everything that the reset clears
+    // cleared registers
     for (int t = 0; t < TABLES; t++) begin
       cfg_read(overhead_addr(t));
     end
@@ -1674,7 +1762,7 @@ module yreka_adf_tb;
       cfg_read(readback_addr(5, w));
     end
 
-    // the SRAM rows are kept
+    // SRAM rows kept
     write_table(0, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'd0, 3'd0, WORKLOAD_ROW[0], WORKLOAD_ROW[0]));
     write_table(1, overhead_word(1'b1, 1'b0, 2'd1, 3'd0, 2'd1, 3'd4, WORKLOAD_ROW[1], WORKLOAD_ROW[1]));
     write_table(2, overhead_word(1'b1, 1'b0, 2'd0, 3'd1, 2'd2, 3'd6, WORKLOAD_ROW[2], WORKLOAD_ROW[2]));
@@ -1690,7 +1778,7 @@ module yreka_adf_tb;
     check_row(6, int'(WORKLOAD_ROW[2]));
     settle();
 
-    // an access offered during a second reset waits for its end
+    // access offered during a reset
     core_reset_want = 1'b1;
     wait_cycles(4);
     status_read = new_read(ADDR_ERROR_COUNT);
@@ -1720,7 +1808,7 @@ module yreka_adf_tb;
     gen_error_percent[0] = 5;
     wait_cycles(24);
 
-    // alone in mid-traffic, then an access in the first cycle after it
+    // reset in mid-traffic
     cfg_reset_pulse(10);
     follow = new_write(overhead_addr(9), 32'h1357_9BDF);
     axi_queue.push_back(follow);
@@ -1733,7 +1821,7 @@ module yreka_adf_tb;
     settle();
     wait_cycles(30);
 
-    // in mid-access: a read whose response the reset drops
+    // reset in mid-access
     op = new_read(format_addr(3, 0, 1));
     axi_queue.push_back(op);
     while (!op.accepted) begin
@@ -1755,39 +1843,75 @@ module yreka_adf_tb;
   endtask
 
   task automatic run_r1();
-    logic [127:0] stage_value;
-
+    // Every format word of every bank is set to all ones, so a byte that misses a write or the
+    // reset shows up as byte valids in the lookups below.
     setup_workload(1, 1'b1);
-    write_format(2, 3, standard_format(2, 3));
-    stage_value = random_row();
-    for (int w = 0; w < 4; w++) begin
-      cfg_write(stage_addr(w + 3, w), stage_value[32*w +: 32]);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int f = 0; f < FORMATS; f++) begin
+        for (int w = 0; w < FORMAT_WORDS; w++) begin
+          cfg_write(format_addr(bank, f, w), 32'hFFFF_FFFF);
+        end
+      end
+      cfg_write(row_cmd_addr(bank), row_cmd_word(1'b0, WORKLOAD_ROW[workload_format_number(bank)]));
     end
-    settle();
+    for (int bank = 4; bank < NUM_BANKS; bank++) begin
+      write_row(bank, 'h3F0, random_row());
+    end
+    for (int f = 0; f < FORMATS; f++) begin
+      write_table(8 + f, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'(f), 3'd0, WORKLOAD_ROW[0], WORKLOAD_ROW[0]));
+      write_table(12 + f, overhead_word(1'b1, 1'b1, 2'd2, 3'd0, 2'(f), 3'd4, 10'h3F0, 10'h3F0));
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int w = 0; w < 4; w++) begin
+        cfg_write(stage_addr(bank, w), random_word());
+      end
+    end
+    for (int t = 8; t < TABLES; t++) begin
+      push_lookup(single(t % RESULTS, t, t < 12 ? 0 : 'h3F0));
+    end
+    drain();
+
+    // the reset in mid-traffic
     traffic_mode = TRAFFIC_GENERATED;
     wait_cycles(30);
     core_reset_pulse(10);
     traffic_mode = TRAFFIC_IDLE;
 
-    // every formerly enabled table is now disabled
+    // formerly enabled tables
     for (int t = 0; t < 4; t++) begin
       push_lookup(single(t, t, t == 3 ? int'(WORKLOAD_ROW[3]) : 0));
       push_lookup(single((t + 1) % RESULTS, t, 0));
     end
     push_lookup(add_hit(add_hit(add_hit(single(0, 0, 0), 1, 1, 0), 2, 2, 0), 3, 3, WORKLOAD_ROW[3]));
+    for (int t = 8; t < TABLES; t++) begin
+      push_lookup(single(t % RESULTS, t, t < 12 ? 0 : 'h3F0));
+    end
     drain();
-    for (int t = 0; t < 4; t++) begin
+
+    // empty formats
+    for (int f = 0; f < FORMATS; f++) begin
+      write_table(8 + f, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'(f), 3'd0, WORKLOAD_ROW[0], WORKLOAD_ROW[0]));
+      write_table(12 + f, overhead_word(1'b1, 1'b1, 2'd2, 3'd0, 2'(f), 3'd4, 10'h3F0, 10'h3F0));
+    end
+    for (int t = 8; t < TABLES; t++) begin
+      push_lookup(single(t % RESULTS, t, t < 12 ? 0 : 'h3F0));
+    end
+    drain();
+
+    // cleared registers
+    for (int t = 0; t < 8; t++) begin
       cfg_read(overhead_addr(t));
     end
+    for (int f = 0; f < FORMATS; f++) begin
+      for (int w = 0; w < FORMAT_WORDS; w++) begin
+        cfg_read(format_addr(f + 2, f, w));
+      end
+    end
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      cfg_read(format_addr(bank, workload_format_number(bank), 40 * bank / 32));
-      cfg_read(format_addr(bank, workload_format_number(bank), (40 * bank + 39) / 32));
-    end
-    for (int w = 0; w < FORMAT_WORDS; w++) begin
-      cfg_read(format_addr(2, 3, w));
-    end
-    for (int w = 0; w < 4; w++) begin
-      cfg_read(stage_addr(w + 3, w));
+      for (int w = 0; w < 4; w++) begin
+        cfg_read(stage_addr(bank, w));
+      end
+      cfg_read(readback_addr(bank, bank % 4));
     end
     check_registers();
   endtask
@@ -1810,7 +1934,7 @@ module yreka_adf_tb;
     drain();
     check_registers();
 
-    // a row write that waits while every bank is busy
+    // row write behind busy banks
     bank = 3;
     row = int'(WORKLOAD_ROW[0]);
     old_value = model.rows[bank][row];
@@ -1829,7 +1953,7 @@ module yreka_adf_tb;
     wait_cycles(20);
     cfg_reset_pulse(10);
 
-    // a write and a read offered together in the first cycle after the reset
+    // write and read after the reset
     overhead_write = new_write(overhead_addr(9), overhead_word(1'b1, 1'b0, 2'd0, 3'd2, 2'd0, 3'd3,
                                                                 10'h2F0, 10'h2F0));
     status_read = new_read(ADDR_STATUS);
@@ -1919,7 +2043,7 @@ module yreka_adf_tb;
     setup_workload(2, 1'b1);
     settle();
 
-    // results 0 and 2 on every cycle, result 1 now and then, result 3 never
+    // banks 4, 5 and 7 mostly idle
     gen_hit_percent[1] = 20;
     gen_hit_percent[3] = 0;
     traffic_mode = TRAFFIC_GENERATED;
@@ -1929,7 +2053,7 @@ module yreka_adf_tb;
       check_row(7, int'(WORKLOAD_ROW[3]) + i % 2);
     end
 
-    // a row write on the idle bank 7, then lookups of it
+    // row write on an idle bank
     write_row(7, int'(WORKLOAD_ROW[3]), random_row());
     settle();
     gen_hit_percent[3] = 50;
@@ -1951,68 +2075,112 @@ module yreka_adf_tb;
     check_registers();
   endtask
 
+  localparam logic [9:0] RANDOM_ROW [8] = '{10'h0A0, 10'h0A1, 10'h1A2, 10'h1A3, 10'h2A4, 10'h2A5,
+                                             10'h3A6, 10'h3A7};
+
+  // Tables 0 to 7 are 4-row stripes. Table t reads format t / 2 in banks 0-3 or 4-7, from the row
+  // pair in SRAM (t / 2 + turn) mod 4, so four turns take every format of every bank over every
+  // SRAM.
+  function automatic void write_stripe_table(int t, int turn);
+    logic [31:0] noise;
+    logic [9:0]  base_row;
+    noise = random_word();
+    base_row = RANDOM_ROW[2 * ((t / 2 + turn) % 4)];
+    random_ptr_base[t] = noise[0] ? int'(base_row) : 0;
+    random_ptr_span[t] = 2;
+    write_table(t, overhead_word(1'b1, noise[0], 2'd2, 3'd0, 2'(t / 2), 3'(4 * (t % 2)), base_row,
+                                 base_row + 10'd1));
+  endfunction
+
   task automatic run_random();
-    logic [9:0] rows_used [2];
-    int         active_tables;
+    sweep_sources(3);
 
-    rows_used = '{10'h0A0, 10'h2A1};
+    // two rows per SRAM
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      write_format(bank, 0, standard_format(bank, 0));
-      write_format(bank, 1, standard_format(bank, 1));
-      write_row(bank, rows_used[0], random_row());
-      write_row(bank, rows_used[1], random_row());
-    end
-    for (int w = 0; w < FORMAT_WORDS; w++) begin
-      cfg_write(format_addr(random_below(NUM_BANKS), 2, w), random_word() & 32'hB5AD_6B5A);
+      for (int r = 0; r < 8; r++) begin
+        logic [127:0] value;
+        value = model.stage[bank];
+        value[32*random_below(4) +: 32] = random_word();
+        value[32*random_below(4) +: 32] = random_word();
+        write_row(bank, RANDOM_ROW[r], value);
+      end
     end
 
-    // random tables over the two written rows, some of them unusable
-    for (int t = 0; t < TABLES; t++) begin
-      logic        indirect;
+    // random formats, read back
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int f = 0; f < FORMATS; f++) begin
+        logic [319:0] value;
+        value = random_format(bank, f);
+        for (int w = 0; w < FORMAT_WORDS; w++) begin
+          cfg_write(format_addr(bank, f, w), value[32*w +: 32]);
+        end
+      end
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int i = 0; i < 5; i++) begin
+        cfg_read(format_addr(bank, (bank + i) % FORMATS, 2 * i + bank % 2));
+      end
+    end
+
+    // stripes, then random shapes of which some are not usable
+    for (int t = 0; t < 8; t++) begin
+      write_stripe_table(t, 0);
+    end
+    for (int t = 8; t < TABLES; t++) begin
+      logic [31:0] noise;
       logic [1:0]  size;
       logic [2:0]  shift;
       logic [9:0]  base_row;
       logic [31:0] word;
-      indirect = random_word()[0];
+      noise = random_word();
       size = 2'(random_below(3));
       shift = size == 0 ? 3'(random_below(5)) : 3'd0;
-      base_row = rows_used[random_below(2)];
-      word = overhead_word(1'b1, indirect, size, shift, 2'(random_below(3)), 3'(random_below(8)),
-                           base_row, base_row);
-      random_ptr_base[t] = indirect ? int'(base_row) << shift : 0;
-      random_ptr_span[t] = 1 << shift;
+      base_row = RANDOM_ROW[2 * random_below(4)];
+      word = overhead_word(1'b1, noise[0], size, shift, 2'(random_below(4)), 3'(random_below(8)),
+                           base_row, base_row + 10'd1);
+      random_ptr_base[t] = noise[0] ? int'(base_row) << shift : 0;
+      random_ptr_span[t] = 2 << shift;
       if (random_below(100) < 15) begin
         word = random_word();
+        if (table_usable(word)) begin
+          word[0] = 1'b0;
+        end
         random_ptr_span[t] = 0;
       end
       write_table(t, word);
-      if (table_usable(word) && random_ptr_span[t] == 0) begin
-        word[0] = 1'b0;
-        write_table(t, word);
-      end
     end
 
-    // lookups, with register and row accesses mixed in
+    // lookups mixed with accesses
     settle();
     traffic_mode = TRAFFIC_RANDOM;
     for (int i = 0; i < 40; i++) begin
       int choice;
+      if (i % 10 == 9) begin
+        for (int t = 0; t < 8; t++) begin
+          write_stripe_table(t, i / 10 + 1);
+        end
+      end
       choice = random_below(6);
       case (choice)
         0: cfg_read(ADDR_STATUS);
         1: cfg_read(ADDR_ERROR_COUNT);
-        2: begin
-          int bank;
+        2: write_row(random_below(NUM_BANKS), RANDOM_ROW[random_below(8)], random_row());
+        3: check_row(random_below(NUM_BANKS), RANDOM_ROW[random_below(8)]);
+        4: begin
+          logic [319:0] value;
+          int           bank;
+          int           f;
+          int           w;
           bank = random_below(NUM_BANKS);
-          write_row(bank, rows_used[random_below(2)], random_row());
+          f = random_below(FORMATS);
+          w = random_below(FORMAT_WORDS);
+          value = random_format(bank, f);
+          cfg_write(format_addr(bank, f, w), value[32*w +: 32]);
         end
-        3: check_row(random_below(NUM_BANKS), rows_used[random_below(2)]);
-        4: cfg_write(format_addr(random_below(NUM_BANKS), random_below(3), random_below(FORMAT_WORDS)),
-                     random_word());
         default: begin
           int t;
           logic [31:0] word;
-          t = random_below(TABLES);
+          t = 8 + random_below(8);
           word = model.overhead[t];
           if (table_usable(word)) begin
             word[8:7] = 2'(random_below(4));
@@ -2020,6 +2188,7 @@ module yreka_adf_tb;
           end
         end
       endcase
+      settle();
       wait_cycles(random_below(20));
     end
     traffic_mode = TRAFFIC_IDLE;
@@ -2035,6 +2204,8 @@ module yreka_adf_tb;
       return;
     end
     finished = 1'b1;
+    $display("%s: %0d cycles, %0d packets (%0d with op_error), %0d rows, %0d byte slots, %0d accesses",
+             test_name, cycle, packets_seen, error_packets_seen, rows_seen, slots_seen, accesses_seen);
     $display("FIGURE latency_cycles %0d", max_latency);
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -2070,7 +2241,7 @@ module yreka_adf_tb;
     if (random_state == 0) begin
       random_state = 1;
     end
-    cycle_limit = test_name == "r3" ? 12000 : 9000;
+    cycle_limit = 20000;
 
     cycle = 0;
     failures = 0;
@@ -2097,6 +2268,11 @@ module yreka_adf_tb;
     end
     in_flight.delete();
     max_latency = 0;
+    packets_seen = 0;
+    error_packets_seen = 0;
+    rows_seen = 0;
+    slots_seen = 0;
+    accesses_seen = 0;
     measure_from = 0;
     measure_to = 0;
     measured_sets = 0;
@@ -2126,7 +2302,7 @@ module yreka_adf_tb;
     hv_judge_from = 0;
     power_up_done = 1'b0;
 
-    // inputs at power-up, both resets applied
+    // power-up
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     core_reset_want = 1'b1;
