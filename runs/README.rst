@@ -66,11 +66,20 @@ and extraction figures come with the clock tree and routing stages, which have n
      - 509.76 x 309.15 um
    * - top, commit 699003f, bus registered too
      - yreka_adf
-     - trial global route
-     - TOPWNS
-     - TOPTNS
+     - placement
+     - +60.3
+     - 0
      - not run
-     - TOPOVF
+     - not run
+     - not run
+     - 509.76 x 309.15 um
+   * - top, commit 699003f, bus registered too (`top-global-route-config-answers`_)
+     - yreka_adf
+     - trial global route
+     - -38.8
+     - -146.0
+     - not run
+     - 0
      - not run
      - 509.76 x 309.15 um
 
