@@ -900,3 +900,33 @@ The sign-off command does not check everything, and the project's own scripts co
 Each level is signed off by ``signoff run`` on its configuration in ``signoff/``, the bank first.
 CI runs the lock, design and bench checks and the early check on every landing. ``make signoff``
 rebuilds both levels from a clean checkout and runs the command and these scripts.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+At commit 4e6c54c the bench catches 27 of the 30 mutants drawn over all modules at the top and
+28 of 30 at the bank, and passes both control-logic draws. These survive and are open for better
+tests. The cause of each miss has not been traced yet, except where the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Level
+     - Mutant
+   * - top
+     - Bank 0's row timer compare stuck at expired.
+   * - top
+     - Bit 3 of the bank-count constant inverted in the stripe of result 3 at bank 7.
+   * - top
+     - Bank 6's row-pending clear stuck on.
+   * - bank
+     - SRAM 3's address bit 1 stuck at 0.
+   * - bank
+     - The bank number's bit 0 inverted. In every copy at once, the banks then swap in pairs for
+       lookups and configuration alike, which no port of the top can show, because the slices
+       and the answers are ORed.
+   * - bank
+     - Strobe bit 3 stuck at 1 in the byte enable of format 2, word 9.
+   * - bank
+     - The row command's write flag inverted.

@@ -17,7 +17,7 @@ stage of work.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless a row says otherwise. Run records are in `runs/`.
+Placement figures come from commit 699003f (RTL, constraints and flow) and bench figures from commit 4e6c54c (testbench), unless a row says otherwise. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
