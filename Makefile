@@ -109,7 +109,8 @@ clean-flow:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FUNCTION := lock,design,bench,mutants
 
-.PHONY: ci ci-function-adf_bank ci-function-yreka_adf ci-early
+# The function targets stay off .PHONY, since make looks up no pattern rule for a phony target.
+.PHONY: ci ci-early
 
 ci: ci-function-yreka_adf ci-function-adf_bank ci-early
 
