@@ -11,8 +11,8 @@ needs to place, clock, reset, test and power the block.
 Outline and pins
 ----------------
 
-The outline is long west to east, about 1.67:1. The exact outline is to be fixed by the floorplan
-and joins the limits at RTL freeze. The pins sit on M4 and M6 in the middle 100 um of the west and
+The outline is long west to east: 509.76 x 309.15 um (1.65:1) in the current floorplan, which
+joins the limits at RTL freeze. The pins sit on M4 and M6 in the middle 100 um of the west and
 east edges, in front of the block's spine. No pin is on the north or south edge.
 
 .. list-table::
@@ -158,8 +158,10 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, at the kit's 0.7 V nominal. Its top level carries
-power only on M8 and M9 and is fed at the chip's bump sites on M9. The bump pitch is to be fixed
-by the floorplan. The static drop is at most 2.5% per rail from the bumps to any cell. Of that,
+power only on M8 and M9 and is fed at the chip's bump sites on M9. The floorplan places 60 bumps
+a rail on a 50 um pitch: VDD columns at x = 23.58 + 50i um and VSS columns at x = 51.08 + 50i um
+(i = 0 to 9), rows at y = 29.57 + 50j um (j = 0 to 5), each bump a 16 um pad over three M9
+straps of its rail. The drop has not been analysed at these sites yet. The static drop is at most 2.5% per rail from the bumps to any cell. Of that,
 1.8% is for the top's grid from the bumps to the bank pins and top cells and 0.7% is inside each
 bank. The chip's own drop before the bumps is not part of this budget. The SRAMs are counted at 3
 mW each, 32 in all.
