@@ -904,9 +904,10 @@ rebuilds both levels from a clean checkout and runs the command and these script
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-At commit 4e6c54c the bench catches 27 of the 30 mutants drawn over all modules at the top and
-28 of 30 at the bank, and passes both control-logic draws. These survive and are open for better
-tests. The cause of each miss has not been traced yet, except where the table says so.
+In the CI run at commit 87ecc5d the bench caught 29 of the 30 mutants drawn over all modules at
+the top and 28 of 30 at the bank, and 18 of the 20 control-logic mutants at each level. These
+survive and are open for better tests. The cause of each miss has not been traced yet, except
+where the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -915,11 +916,12 @@ tests. The cause of each miss has not been traced yet, except where the table sa
    * - Level
      - Mutant
    * - top
-     - Bank 0's row timer compare stuck at expired.
+     - Bit 4 of bank 0's row timer stuck at 1.
    * - top
-     - Bit 3 of the bank-count constant inverted in the stripe of result 3 at bank 7.
+     - Bank 5's row timeout never fires (the expiry condition stuck at 0).
    * - top
-     - Bank 6's row-pending clear stuck on.
+     - Bank 6 loads its row-command register on every configuration access, not only on a row
+       command.
    * - bank
      - SRAM 3's address bit 1 stuck at 0.
    * - bank

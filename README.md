@@ -34,7 +34,7 @@ Placement figures come from commit 699003f (RTL, constraints and flow) and bench
 | Static IR drop | 0.7% in a bank, 1.8% top | not yet analysed in the flow | |
 | Estimates against extraction | 5% capacitance, 10% delay | not yet measured (no extraction yet) | |
 | Stage-to-stage slack | no endpoint worse by over 15 ps | not yet measured | |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and control passing; bank 28 of 30, control 18 of 20 | `signoff run --only mutants` at each level |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, control 18 of 20; bank 28 of 30, control 18 of 20 | `make ci` at commit 87ecc5d |
 | Coverage | 90% of lines and branches | not yet run | |
 | Sign-off | SIGNOFF PASS at both levels | not run (first full pass is open) | |
 
