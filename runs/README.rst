@@ -83,5 +83,25 @@ and extraction figures come with the clock tree and routing stages, which have n
      - not run
      - 509.76 x 309.15 um
 
+   * - bank, clock stage on commit b4405f2 (`bank-clock-and-trial-route`_)
+     - adf_bank
+     - clock tree
+     - +43.1
+     - 0
+     - +6.9 at FF
+     - not run
+     - not run
+     - 61.5%
+   * - bank, same, first route (`bank-clock-and-trial-route`_)
+     - adf_bank
+     - global route, detailed route stopped
+     - +22.6
+     - 0
+     - +9.9 at FF
+     - 0
+     - stopped at 10,826 in pass 1
+     - 61.5%
+
 .. _bank-place-bank-id: bank-place-bank-id.rst
+.. _bank-clock-and-trial-route: bank-clock-and-trial-route.rst
 .. _top-global-route-config-answers: top-global-route-config-answers.rst

@@ -1,0 +1,145 @@
+# Clock tree stage: tree, SRAM clocks, timing repair at SS and FF, legal placement
+source flow/lib/session.tcl
+
+open_stage 4_place [list $setup_corner $hold_corner]
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+# The tree builder puts macros on a tree of their own, which clocks them well ahead of the
+# registers. We take the SRAMs off the clock net here and hang them on the register tree
+# once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin
+    $pin disconnect
+  }
+}
+puts "clock: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# Tree
+set tree_start [clock seconds]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+puts "clock: tree built in [expr {[clock seconds] - $tree_start}] s"
+
+# SRAM clock pins onto the register tree
+# The tree builder drives the clock gates from a tree of their own (core_clk, about 100 ps
+# shallower) and the registers from core_clk_regs. Each SRAM takes the nearest leaf of the
+# register tree that no other SRAM uses, which keeps the leaf's slew within the limit.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_core_clk_regs [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+if {[llength $leaves] < [llength $sram_pins]} {
+  error "clock: [llength $leaves] leaf buffers on core_clk_regs for [llength $sram_pins] SRAMs"
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach pin $sram_pins {
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) \
+      + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set leaves [lsearch -all -inline -not -exact $leaves $best]
+  set net [[$best findITerm Y] getNet]
+  $pin connect $net
+  puts [format "clock: %s/clk on %s, %.1f um away" [[$pin getInst] getName] [$net getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+
+# Port delays against the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# Repair
+repair_timing -setup -setup_margin $setup_margin(clock)
+repair_timing -hold -hold_margin $hold_margin
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Supplies of the tree and repair cells
+global_connect
+check_supplies none
+
+# Slack by corner
+set out [open $report_dir/clock_slack.rpt w]
+puts $out "Slack after clock tree synthesis (ps)"
+puts $out [format "  %-8s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach corner [list $setup_corner $hold_corner] {
+  set scene [sta::find_scene $corner]
+  set figures {}
+  foreach side {max min} {
+    lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+  }
+  puts $out [format "  %-8s %10.1f %10.1f %10.1f %10.1f" $corner {*}$figures]
+  puts [format "report: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $corner {*}$figures]
+}
+close $out
+
+# Tree: skew, insertion and the slew at the sinks
+utl::redirectFileBegin $report_dir/clock_tree.rpt
+report_clock_skew -setup
+report_clock_skew -hold
+utl::redirectFileEnd
+
+# Clock-gate pins are left out of insertion and skew, because their own tree is meant to
+# arrive earlier by the gate's delay. Late arrival is SS's, early arrival FF's.
+set sinks 0
+set late {}
+set early {}
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  if {[string match ICG* [[[$pin instance] cell] name]]} {
+    continue
+  }
+  incr sinks
+  lappend late [get_property $pin arrival_max_rise]
+  lappend early [get_property $pin arrival_min_rise]
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+set late [lsort -real $late]
+set early [lsort -real $early]
+set out [open $report_dir/clock_sinks.rpt w]
+puts $out "Clock at the $sinks register and SRAM clock pins (ps)"
+puts $out [format "  %-8s %9s %9s %9s %9s" corner earliest mean latest skew]
+foreach corner [list $setup_corner $hold_corner] arrivals [list $late $early] {
+  set first [lindex $arrivals 0]
+  set last [lindex $arrivals end]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $out [format "  %-8s %9.1f %9.1f %9.1f %9.1f" $corner $first $mean $last \
+    [expr {$last - $first}]]
+  puts [format "report: %s insertion %.1f to %.1f ps, skew %.1f ps" $corner $first $last \
+    [expr {$last - $first}]]
+}
+puts $out [format "Worst slew %.1f ps at %s (SS, which bounds TT)" $worst_slew $worst_pin]
+close $out
+puts [format "report: worst sink clock slew %.1f ps at %s" $worst_slew $worst_pin]
+
+# Reports
+report_setup clock
+report_cell_counts clock
+report_utilization clock
+save_stage 5_clock
