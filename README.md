@@ -12,8 +12,8 @@ lookups never stall.
 ![Placed top level: eight banks around the spine, spine cells shown by placement density](runs/yreka_adf_place.png)
 
 The design is **not signed off**. It is synthesized and placed at 909 ps at both levels, with
-scan flops and clock gates; clock trees, routing, GDS and the full sign-off run are the next
-stage of work.
+scan flops and clock gates, and the bank has a clock tree. Routing, GDS and the full sign-off
+run are the next stage of work.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Placement figures come from commit 699003f (RTL, constraints and flow) and bench
 | Placed setup at SS, bank | within about 5% of the period | WNS +57.3 ps, TNS 0 | `make place-adf_bank` |
 | Placed setup at SS, top | within about 5% of the period | WNS +60.3 ps, TNS 0 | `make place-yreka_adf` |
 | Setup at SS, top, trial global route | | WNS -38.8 ps, TNS -146 ps, no overflow; spine wires not yet repaired after routing | `flow/yreka_adf/congestion.tcl` |
-| Hold at SS and FF | met at sign-off | not yet repaired (clock tree stage) | |
+| Hold at SS and FF | met at sign-off | bank after its clock tree: +25.1 ps at SS, +6.9 ps at FF (under the 10 ps margin); top not yet | `make clock-adf_bank`, `runs/bank-clock-and-trial-route.rst` |
 | Match result to operand bus | at most 9 cycles | 9 cycles in every bench run | `signoff run --only bench` |
 | Throughput | one lookup set, 1,024 bits, per cycle | 1.0 set and 1,024 bits per cycle | bench run `workload` |
 | SLVT share | at most 32% of cells | bank 4.9%, top 5.9% | placement reports |
@@ -51,7 +51,8 @@ Closed: the specification, interface and review documents; the reference model a
 twelve-run self-checking testbench (all runs pass on the RTL); the full RTL at both levels; the
 constraints of both modes; the flow to placement at both levels on designed floorplans; CI.
 
-Open: scan chain stitching, clock trees, hold repair, routing, GDS, extraction, the full
+Open: scan chain stitching, the top's clock tree, hold repair at FF, detailed routing (the
+bank's first attempt was stopped), GDS, extraction, the full
 sign-off run of both levels, coverage, gate-level runs, IR drop, the correlation and
 stage-to-stage figures, and the project's own scan, four-state, flat-timing and SLVT scripts.
 Every check that has run so far passes, so `signoff/pending` has no rows yet. Seven mutants
@@ -67,6 +68,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | The test command: lock, design, bench and mutant checks of both levels, the bank through global placement, early sign-off of both levels and the floorplan target check. |
 | `make place` | Synthesis, floorplan, power grid and placement of the bank, its abstract, then the top. |
+| `make clock-LEVEL`, `route-LEVEL`, `finish-LEVEL` | Clock tree, routing, and fill with GDS; routing has not completed on either level yet. |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `power-LEVEL`, `place-LEVEL` | One stage of one level (`adf_bank` or `yreka_adf`). |
 | `signoff run signoff/yreka_adf.toml --only design,bench` | The testbench on the RTL. |
 
