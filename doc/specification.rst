@@ -932,3 +932,18 @@ where the table says so.
      - Strobe bit 3 stuck at 1 in the byte enable of format 2, word 9.
    * - bank
      - The row command's write flag inverted.
+
+Known weaknesses of the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Only bank 2 is driven into the 4,096-cycle row timeout (run r3), so timer faults in the other
+  banks are not caught. Covering all eight banks costs about 33,000 more cycles.
+* ``scan_out`` is not checked in functional runs.
+* The ERROR_COUNT check cannot tell a write that wins from a write plus one increment, and a
+  STATUS bit set and cleared at one edge is only seen to stay set under a steady error stream.
+* A packet presented between a write's handshake and its first BVALID may match either value,
+  so a write applied late within that window is not caught.
+* The model fixes ``NUM_BANKS`` at 8.
+* One Verilator build of the shapes run failed once with the packets about three cycles out of
+  step. The same sources rebuilt three times then passed. The cause is not known, and a race
+  around the clock gates under Verilator has not been ruled out.

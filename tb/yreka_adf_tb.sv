@@ -215,10 +215,11 @@ module yreka_adf_tb;
   function automatic void report_packet(packet_t packet, int presented);
     int shown;
     shown = 0;
-    fail($sformatf("packet presented in cycle %0d: op_valid %b op_error %b, expected %b %b (causes %b)",
+    fail($sformatf("packet of cycle %0d: op_valid %b op_error %b, expected %b %b (causes %b)",
                    presented, op_valid, op_error, packet.valid, packet.error, packet.causes));
     for (int s = 0; s < SLOTS && shown < 4; s++) begin
-      if (op_byte_valid[s] !== packet.byte_valid[s] || op_data[8*s +: 8] !== packet.data[8*s +: 8]) begin
+      if (op_byte_valid[s] !== packet.byte_valid[s]
+          || op_data[8*s +: 8] !== packet.data[8*s +: 8]) begin
         shown = shown + 1;
         $display("      slot %0d: valid %b data %h, expected %b %h", s, op_byte_valid[s],
                  op_data[8*s +: 8], packet.byte_valid[s], packet.data[8*s +: 8]);
@@ -248,8 +249,9 @@ module yreka_adf_tb;
     end else begin
       case (expect_kind[slot])
         EXPECT_QUIET: begin
-          if (op_valid !== 1'b0 || op_error !== 1'b0 || op_data !== '0 || op_byte_valid !== '0) begin
-            fail($sformatf("idle slot (from cycle %0d) shows op_valid %b op_error %b, %0d byte valids",
+          if (op_valid !== 1'b0 || op_error !== 1'b0 || op_data !== '0
+              || op_byte_valid !== '0) begin
+            fail($sformatf("idle slot of cycle %0d shows op_valid %b op_error %b, %0d byte valids",
                            expect_presented[slot], op_valid, op_error, $countones(op_byte_valid)));
           end
         end
@@ -323,12 +325,12 @@ module yreka_adf_tb;
   lookup_t       script [$];
 
   // generator settings per result
-  int gen_valid_percent;
-  int gen_hit_percent [RESULTS];
-  int gen_table [RESULTS];
-  int gen_ptr_base [RESULTS];
-  int gen_ptr_span [RESULTS];
-  int gen_error_percent [RESULTS];
+  int generator_valid_percent;
+  int generator_hit_percent [RESULTS];
+  int generator_table [RESULTS];
+  int generator_ptr_base [RESULTS];
+  int generator_ptr_span [RESULTS];
+  int generator_error_percent [RESULTS];
 
   // pointers that each random table takes
   int random_ptr_base [TABLES];
@@ -368,16 +370,16 @@ module yreka_adf_tb;
   function automatic lookup_t generated_set();
     lookup_t set;
     set = idle_set();
-    set.valid = random_below(100) < gen_valid_percent;
+    set.valid = random_below(100) < generator_valid_percent;
     set.hit = '0;
     for (int j = 0; j < RESULTS; j++) begin
-      if (random_below(100) < gen_hit_percent[j]) begin
+      if (random_below(100) < generator_hit_percent[j]) begin
         int ptr;
-        ptr = gen_ptr_base[j] + random_below(gen_ptr_span[j]);
-        if (random_below(100) < gen_error_percent[j]) begin
-          ptr = gen_ptr_base[j] + gen_ptr_span[j];
+        ptr = generator_ptr_base[j] + random_below(generator_ptr_span[j]);
+        if (random_below(100) < generator_error_percent[j]) begin
+          ptr = generator_ptr_base[j] + generator_ptr_span[j];
         end
-        set = add_hit(set, j, gen_table[j], ptr);
+        set = add_hit(set, j, generator_table[j], ptr);
       end
     end
     return set;
@@ -438,8 +440,9 @@ module yreka_adf_tb;
       expect_second[slot] = pending.lookup(set);
       expect_either[slot] = 1'b1;
     end
-    if (expect_first[slot].unknown_row || (expect_either[slot] && expect_second[slot].unknown_row)) begin
-      fail($sformatf("the bench looks up a row that it never wrote (hits %b, tables %h, pointers %h)",
+    if (expect_first[slot].unknown_row
+        || (expect_either[slot] && expect_second[slot].unknown_row)) begin
+      fail($sformatf("the bench looks up a row it never wrote (hits %b, tables %h, pointers %h)",
                      set.hit, set.table_id, set.ptr));
     end
     in_flight.push_back(cycle);
@@ -458,7 +461,7 @@ module yreka_adf_tb;
   //--------------------------------------------------------------------------------------------
   // AXI4-Lite master
 
-  class axi_op;
+  class axi_access;
     logic        write;
     logic [15:0] addr;
     logic [31:0] data;
@@ -470,7 +473,6 @@ module yreka_adf_tb;
     logic        expect_timeout;
     logic        check;
     logic        window_read;
-    logic        started;
     logic        accepted;
     logic        responded;
     logic        done;
@@ -497,7 +499,6 @@ module yreka_adf_tb;
       expect_timeout = 1'b0;
       check = 1'b1;
       window_read = 1'b0;
-      started = 1'b0;
       accepted = 1'b0;
       responded = 1'b0;
       done = 1'b0;
@@ -520,61 +521,60 @@ module yreka_adf_tb;
     CHANNEL_WAIT
   } channel_state_t;
 
-  axi_op          axi_queue [$];
-  axi_op          write_op;
-  axi_op          read_op;
+  axi_access          axi_queue [$];
+  axi_access          write_access;
+  axi_access          read_access;
   channel_state_t write_state;
   channel_state_t read_state;
   logic           outstanding_before;
   logic           judge_axi;
   int             judge_axi_from;
 
-  function automatic logic is_row_write(axi_op op);
+  function automatic logic is_row_write(axi_access access);
     reg_decode_t target;
-    target = decode(op.addr);
-    return op.write && target.kind == REG_ROW_CMD && op.strb != '0 && op.data[16];
+    target = decode(access.addr);
+    return access.write && target.kind == REG_ROW_CMD && access.strb != '0 && access.data[16];
   endfunction
 
-  function automatic logic is_row_command(axi_op op);
+  function automatic logic is_row_command(axi_access access);
     reg_decode_t target;
-    target = decode(op.addr);
-    return op.write && target.kind == REG_ROW_CMD && op.strb != '0;
+    target = decode(access.addr);
+    return access.write && target.kind == REG_ROW_CMD && access.strb != '0;
   endfunction
 
-  function automatic void start_op(axi_op op);
-    op.started = 1'b1;
-    op.start_cycle = cycle;
-    if (op.write) begin
-      write_op = op;
+  function automatic void start_op(axi_access access);
+    access.start_cycle = cycle;
+    if (access.write) begin
+      write_access = access;
       write_state = CHANNEL_OFFER;
     end else begin
-      read_op = op;
+      read_access = access;
       read_state = CHANNEL_OFFER;
     end
   endfunction
 
-  function automatic void accept_write(axi_op op);
+  function automatic void accept_write(axi_access access);
     logic timed_out;
-    op.accepted = 1'b1;
-    op.accept_cycle = cycle + 2;
-    op.hold = op.ready_delay;
+    access.accepted = 1'b1;
+    access.accept_cycle = cycle + 2;
+    access.hold = access.ready_delay;
     commit_now();
-    timed_out = op.expect_timeout && is_row_command(op);
+    timed_out = access.expect_timeout && is_row_command(access);
     pending = model.copy();
     pending_start = cycle + 2;
     pending_commit_set = 1'b0;
-    op.expected_resp = pending.write(op.addr, op.data, op.strb, timed_out);
+    access.expected_resp = pending.write(access.addr, access.data, access.strb, timed_out);
   endfunction
 
-  function automatic void accept_read(axi_op op);
+  function automatic void accept_read(axi_access access);
     reg_decode_t target;
-    op.accepted = 1'b1;
-    op.accept_cycle = cycle + 2;
-    op.hold = op.ready_delay;
+    access.accepted = 1'b1;
+    access.accept_cycle = cycle + 2;
+    access.hold = access.ready_delay;
     commit_now();
-    op.expected_resp = model.read(op.addr, op.expected_data);
-    target = decode(op.addr);
-    op.window_read = target.kind == REG_STATUS || target.kind == REG_ERROR_COUNT;
+    access.expected_resp = model.read(access.addr, access.expected_data);
+    target = decode(access.addr);
+    access.window_read = target.kind == REG_STATUS || target.kind == REG_ERROR_COUNT;
   endfunction
 
   // The slave takes one access at a time, so the previous write is settled by now.
@@ -586,41 +586,43 @@ module yreka_adf_tb;
     end
   endfunction
 
-  function automatic void check_response(axi_op op, logic [1:0] resp, logic [31:0] data);
+  function automatic void check_response(axi_access access, logic [1:0] resp, logic [31:0] data);
     logic        found;
     reg_decode_t target;
-    op.resp = resp;
-    op.rdata = data;
+    access.resp = resp;
+    access.rdata = data;
     accesses_seen = accesses_seen + 1;
-    if (op.core_reset_hit) begin
+    if (access.core_reset_hit) begin
       if (resp !== RESP_SLVERR) begin
-        fail($sformatf("access to %h cut by a core reset answers %b, expected SLVERR", op.addr, resp));
+        fail($sformatf("access to %h cut by a core reset answers %b, expected SLVERR", access.addr,
+                       resp));
       end
       if (cycle > core_reset_start + 17) begin
-        fail($sformatf("SLVERR for %h came %0d cycles after the core reset started", op.addr,
+        fail($sformatf("SLVERR for %h came %0d cycles after the core reset started", access.addr,
                        cycle - core_reset_start));
       end
       return;
     end
-    if (op.expect_timeout) begin
-      if (cycle - op.accept_cycle < ROW_TIMEOUT_CYCLES || cycle - op.accept_cycle > ROW_TIMEOUT_CYCLES + 64) begin
-        fail($sformatf("row command timed out after %0d cycles", cycle - op.accept_cycle));
+    if (access.expect_timeout) begin
+      if (cycle - access.accept_cycle < ROW_TIMEOUT_CYCLES
+          || cycle - access.accept_cycle > ROW_TIMEOUT_CYCLES + 64) begin
+        fail($sformatf("row command timed out after %0d cycles", cycle - access.accept_cycle));
       end
     end
-    if (!op.check) begin
+    if (!access.check) begin
       return;
     end
-    if (resp !== op.expected_resp) begin
-      fail($sformatf("%s %h answers %b, expected %b", op.write ? "write" : "read", op.addr, resp,
-                     op.expected_resp));
+    if (resp !== access.expected_resp) begin
+      fail($sformatf("%s %h answers %b, expected %b", access.write ? "write" : "read",
+                     access.addr, resp, access.expected_resp));
     end
-    if (op.write) begin
+    if (access.write) begin
       return;
     end
-    if (op.window_read) begin
+    if (access.window_read) begin
       found = 1'b0;
-      target = decode(op.addr);
-      for (int c = op.accept_cycle - 2; c <= cycle + 1; c++) begin
+      target = decode(access.addr);
+      for (int c = access.accept_cycle - 2; c <= cycle + 1; c++) begin
         logic [31:0] value;
         value = target.kind == REG_STATUS ? {27'd0, status_history[c % HISTORY]}
                                                    : count_history[c % HISTORY];
@@ -629,31 +631,31 @@ module yreka_adf_tb;
         end
       end
       if (!found) begin
-        fail($sformatf("read %h returns %h, expected %h (or a value of the access window)", op.addr,
-                       data, op.expected_data));
+        fail($sformatf("read %h returns %h, expected %h or a value of the access window",
+                       access.addr, data, access.expected_data));
       end
-    end else if (data !== op.expected_data) begin
-      fail($sformatf("read %h returns %h, expected %h", op.addr, data, op.expected_data));
+    end else if (data !== access.expected_data) begin
+      fail($sformatf("read %h returns %h, expected %h", access.addr, data, access.expected_data));
     end
   endfunction
 
   // An accepted write still completes in the core domain at a time that is not defined, so its
   // new state stays pending, and packets may see either, until the next access is accepted.
   function automatic void axi_reset_abort();
-    if (write_op != null) begin
-      write_op.aborted = 1'b1;
-      write_op.done = 1'b1;
+    if (write_access != null) begin
+      write_access.aborted = 1'b1;
+      write_access.done = 1'b1;
       pending_commit_set = 1'b0;
     end
-    if (read_op != null) begin
-      read_op.aborted = 1'b1;
-      read_op.done = 1'b1;
-      if (read_op.accepted) begin
+    if (read_access != null) begin
+      read_access.aborted = 1'b1;
+      read_access.done = 1'b1;
+      if (read_access.accepted) begin
         commit_now();
       end
     end
-    write_op = null;
-    read_op = null;
+    write_access = null;
+    read_access = null;
     write_state = CHANNEL_IDLE;
     read_state = CHANNEL_IDLE;
     s_axi_awvalid = 1'b0;
@@ -674,13 +676,15 @@ module yreka_adf_tb;
     end
 
     // reset windows
-    if (cfg_reset_seen && cycle > cfg_reset_start && (cfg_reset_active || cycle < cfg_reset_end)) begin
+    if (cfg_reset_seen && cycle > cfg_reset_start
+        && (cfg_reset_active || cycle < cfg_reset_end)) begin
       if (awready || wready || arready || bvalid || rvalid) begin
         fail("AXI READY or VALID high in cfg reset");
       end
       return;
     end
-    if (core_reset_seen && cycle >= core_reset_start + 4 && (core_reset_active || cycle <= core_reset_end)) begin
+    if (core_reset_seen && cycle >= core_reset_start + 4
+        && (core_reset_active || cycle <= core_reset_end)) begin
       if (awready || wready || arready) begin
         fail("AXI READY high in core reset");
       end
@@ -748,13 +752,13 @@ module yreka_adf_tb;
 
     // next access or pair
     if (write_state == CHANNEL_IDLE && read_state == CHANNEL_IDLE && axi_queue.size() > 0) begin
-      axi_op op;
-      op = axi_queue.pop_front();
-      start_op(op);
+      axi_access access;
+      access = axi_queue.pop_front();
+      start_op(access);
       if (axi_queue.size() > 0) begin
-        if (axi_queue[0].with_previous && axi_queue[0].write != op.write) begin
-          op = axi_queue.pop_front();
-          start_op(op);
+        if (axi_queue[0].with_previous && axi_queue[0].write != access.write) begin
+          access = axi_queue.pop_front();
+          start_op(access);
         end
       end
     end
@@ -763,19 +767,20 @@ module yreka_adf_tb;
     case (write_state)
       CHANNEL_OFFER: begin
         int waited;
-        waited = (cycle - write_op.start_cycle) / 2;
-        s_axi_awaddr = write_op.addr;
-        s_axi_wdata = write_op.data;
-        s_axi_wstrb = write_op.strb;
-        if (waited >= write_op.address_delay) begin
+        waited = (cycle - write_access.start_cycle) / 2;
+        s_axi_awaddr = write_access.addr;
+        s_axi_wdata = write_access.data;
+        s_axi_wstrb = write_access.strb;
+        if (waited >= write_access.address_delay) begin
           s_axi_awvalid = 1'b1;
         end
-        if (waited >= write_op.data_delay) begin
+        if (waited >= write_access.data_delay) begin
           s_axi_wvalid = 1'b1;
         end
-        s_axi_bready = write_op.ready_delay == 0;
-        if (awready && wready && s_axi_awvalid && s_axi_wvalid && cycle > write_op.start_cycle) begin
-          accept_write(write_op);
+        s_axi_bready = write_access.ready_delay == 0;
+        if (awready && wready && s_axi_awvalid && s_axi_wvalid
+            && cycle > write_access.start_cycle) begin
+          accept_write(write_access);
           write_state = CHANNEL_WAIT;
         end
       end
@@ -783,34 +788,35 @@ module yreka_adf_tb;
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
         if (bvalid) begin
-          if (!write_op.responded) begin
-            write_op.responded = 1'b1;
-            write_op.response_cycle = cycle;
-            check_response(write_op, bresp, '0);
+          if (!write_access.responded) begin
+            write_access.responded = 1'b1;
+            write_access.response_cycle = cycle;
+            check_response(write_access, bresp, '0);
             if (pending != null) begin
               pending_commit = cycle + 2;
               pending_commit_set = 1'b1;
             end
-          end else if (bresp !== write_op.resp) begin
+          end else if (bresp !== write_access.resp) begin
             fail("BRESP changed while BVALID waited for BREADY");
           end
-          if (write_op.hold > 0) begin
-            write_op.hold = write_op.hold - 1;
+          if (write_access.hold > 0) begin
+            write_access.hold = write_access.hold - 1;
             s_axi_bready = 1'b0;
           end else begin
             s_axi_bready = 1'b1;
-            write_op.done = 1'b1;
-            write_op = null;
+            write_access.done = 1'b1;
+            write_access = null;
             write_state = CHANNEL_IDLE;
           end
         end else begin
-          if (write_op.responded) begin
+          if (write_access.responded) begin
             fail("BVALID fell before BREADY");
           end
-          s_axi_bready = write_op.ready_delay == 0;
-          if (write_op.core_reset_hit && cycle > core_reset_start + 17 && !write_op.responded) begin
+          s_axi_bready = write_access.ready_delay == 0;
+          if (write_access.core_reset_hit && cycle > core_reset_start + 17
+              && !write_access.responded) begin
             fail("no response within 8 cfg_clk cycles of the core reset");
-            write_op.core_reset_hit = 1'b0;
+            write_access.core_reset_hit = 1'b0;
           end
         end
       end
@@ -825,44 +831,45 @@ module yreka_adf_tb;
     case (read_state)
       CHANNEL_OFFER: begin
         int waited;
-        waited = (cycle - read_op.start_cycle) / 2;
-        s_axi_araddr = read_op.addr;
-        if (waited >= read_op.address_delay) begin
+        waited = (cycle - read_access.start_cycle) / 2;
+        s_axi_araddr = read_access.addr;
+        if (waited >= read_access.address_delay) begin
           s_axi_arvalid = 1'b1;
         end
-        s_axi_rready = read_op.ready_delay == 0;
-        if (arready && s_axi_arvalid && cycle > read_op.start_cycle) begin
-          accept_read(read_op);
+        s_axi_rready = read_access.ready_delay == 0;
+        if (arready && s_axi_arvalid && cycle > read_access.start_cycle) begin
+          accept_read(read_access);
           read_state = CHANNEL_WAIT;
         end
       end
       CHANNEL_WAIT: begin
         s_axi_arvalid = 1'b0;
         if (rvalid) begin
-          if (!read_op.responded) begin
-            read_op.responded = 1'b1;
-            read_op.response_cycle = cycle;
-            check_response(read_op, rresp, rdata);
-          end else if (rresp !== read_op.resp || rdata !== read_op.rdata) begin
+          if (!read_access.responded) begin
+            read_access.responded = 1'b1;
+            read_access.response_cycle = cycle;
+            check_response(read_access, rresp, rdata);
+          end else if (rresp !== read_access.resp || rdata !== read_access.rdata) begin
             fail("RDATA or RRESP changed while RVALID waited for RREADY");
           end
-          if (read_op.hold > 0) begin
-            read_op.hold = read_op.hold - 1;
+          if (read_access.hold > 0) begin
+            read_access.hold = read_access.hold - 1;
             s_axi_rready = 1'b0;
           end else begin
             s_axi_rready = 1'b1;
-            read_op.done = 1'b1;
-            read_op = null;
+            read_access.done = 1'b1;
+            read_access = null;
             read_state = CHANNEL_IDLE;
           end
         end else begin
-          if (read_op.responded) begin
+          if (read_access.responded) begin
             fail("RVALID fell before RREADY");
           end
-          s_axi_rready = read_op.ready_delay == 0;
-          if (read_op.core_reset_hit && cycle > core_reset_start + 17 && !read_op.responded) begin
+          s_axi_rready = read_access.ready_delay == 0;
+          if (read_access.core_reset_hit && cycle > core_reset_start + 17
+              && !read_access.responded) begin
             fail("no response within 8 cfg_clk cycles of the core reset");
-            read_op.core_reset_hit = 1'b0;
+            read_access.core_reset_hit = 1'b0;
           end
         end
       end
@@ -875,15 +882,15 @@ module yreka_adf_tb;
     outstanding_before = write_state == CHANNEL_WAIT || read_state == CHANNEL_WAIT;
 
     // access watchdog, past the row timeout
-    if (write_op != null) begin
-      if (cycle - write_op.start_cycle > ROW_TIMEOUT_CYCLES + 400) begin
-        fail($sformatf("no answer to the write of %h", write_op.addr));
+    if (write_access != null) begin
+      if (cycle - write_access.start_cycle > ROW_TIMEOUT_CYCLES + 400) begin
+        fail($sformatf("no answer to the write of %h", write_access.addr));
         end_run();
       end
     end
-    if (read_op != null) begin
-      if (cycle - read_op.start_cycle > ROW_TIMEOUT_CYCLES + 400) begin
-        fail($sformatf("no answer to the read of %h", read_op.addr));
+    if (read_access != null) begin
+      if (cycle - read_access.start_cycle > ROW_TIMEOUT_CYCLES + 400) begin
+        fail($sformatf("no answer to the read of %h", read_access.addr));
         end_run();
       end
     end
@@ -906,18 +913,18 @@ module yreka_adf_tb;
 
       // an accepted access ends with SLVERR and an undefined effect
       if (write_state == CHANNEL_WAIT) begin
-        if (!write_op.responded) begin
+        if (!write_access.responded) begin
           reg_decode_t target;
-          target = decode(write_op.addr);
-          write_op.core_reset_hit = 1'b1;
-          if (is_row_write(write_op)) begin
-            model.forget_row(int'(target.bank), int'(write_op.data[9:0]));
+          target = decode(write_access.addr);
+          write_access.core_reset_hit = 1'b1;
+          if (is_row_write(write_access)) begin
+            model.forget_row(int'(target.bank), int'(write_access.data[9:0]));
           end
         end
       end
       if (read_state == CHANNEL_WAIT) begin
-        if (!read_op.responded) begin
-          read_op.core_reset_hit = 1'b1;
+        if (!read_access.responded) begin
+          read_access.core_reset_hit = 1'b1;
         end
       end
       pending = null;
@@ -982,36 +989,29 @@ module yreka_adf_tb;
     end
   endtask
 
-  // to the first core cycle of a cfg_clk cycle
-  task automatic align_cfg();
-    tick();
-    while (!cfg_clk) begin
-      tick();
-    end
-  endtask
-
   //--------------------------------------------------------------------------------------------
   // Access helpers
 
-  function automatic axi_op new_write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
-    axi_op op;
-    op = new();
-    op.write = 1'b1;
-    op.addr = addr;
-    op.data = data;
-    op.strb = strb;
-    return op;
+  function automatic axi_access new_write(logic [15:0] addr, logic [31:0] data,
+                                      logic [3:0] strb = 4'hF);
+    axi_access access;
+    access = new();
+    access.write = 1'b1;
+    access.addr = addr;
+    access.data = data;
+    access.strb = strb;
+    return access;
   endfunction
 
-  function automatic axi_op new_read(logic [15:0] addr);
-    axi_op op;
-    op = new();
-    op.addr = addr;
-    return op;
+  function automatic axi_access new_read(logic [15:0] addr);
+    axi_access access;
+    access = new();
+    access.addr = addr;
+    return access;
   endfunction
 
-  task automatic axi_wait(axi_op op);
-    while (!op.done) begin
+  task automatic axi_wait(axi_access access);
+    while (!access.done) begin
       tick();
     end
   endtask
@@ -1035,12 +1035,12 @@ module yreka_adf_tb;
   endfunction
 
   task automatic cfg_read_value(logic [15:0] addr, output logic [31:0] value);
-    axi_op op;
-    op = new_read(addr);
-    op.check = 1'b0;
-    axi_queue.push_back(op);
-    axi_wait(op);
-    value = op.rdata;
+    axi_access access;
+    access = new_read(addr);
+    access.check = 1'b0;
+    axi_queue.push_back(access);
+    axi_wait(access);
+    value = access.rdata;
   endtask
 
   function automatic void write_table(int table_index, logic [31:0] word);
@@ -1075,11 +1075,11 @@ module yreka_adf_tb;
   endfunction
 
   task automatic read_row_value(int bank, int row, output logic [127:0] value);
-    axi_op op;
-    axi_op words [4];
-    op = new_write(row_cmd_addr(bank), row_cmd_word(1'b0, 10'(row)));
-    op.check = 1'b0;
-    axi_queue.push_back(op);
+    axi_access access;
+    axi_access words [4];
+    access = new_write(row_cmd_addr(bank), row_cmd_word(1'b0, 10'(row)));
+    access.check = 1'b0;
+    axi_queue.push_back(access);
     for (int w = 0; w < 4; w++) begin
       words[w] = new_read(readback_addr(bank, w));
       words[w].check = 1'b0;
@@ -1210,20 +1210,20 @@ module yreka_adf_tb;
     end
 
     // every result hits every cycle
-    gen_valid_percent = 100;
+    generator_valid_percent = 100;
     for (int j = 0; j < RESULTS; j++) begin
-      gen_hit_percent[j] = 100;
-      gen_error_percent[j] = 0;
-      gen_table[j] = j;
+      generator_hit_percent[j] = 100;
+      generator_error_percent[j] = 0;
+      generator_table[j] = j;
     end
-    gen_ptr_base[0] = 0;
-    gen_ptr_span[0] = span;
-    gen_ptr_base[1] = 0;
-    gen_ptr_span[1] = span;
-    gen_ptr_base[2] = 0;
-    gen_ptr_span[2] = 2 * span;
-    gen_ptr_base[3] = int'(WORKLOAD_ROW[3]);
-    gen_ptr_span[3] = span;
+    generator_ptr_base[0] = 0;
+    generator_ptr_span[0] = span;
+    generator_ptr_base[1] = 0;
+    generator_ptr_span[1] = span;
+    generator_ptr_base[2] = 0;
+    generator_ptr_span[2] = 2 * span;
+    generator_ptr_base[3] = int'(WORKLOAD_ROW[3]);
+    generator_ptr_span[3] = span;
   endfunction
 
   // Every slot of every bank takes every source byte over four rounds, one in each of the shapes,
@@ -1269,7 +1269,8 @@ module yreka_adf_tb;
     traffic_mode = TRAFFIC_IDLE;
     wait_cycles(LATENCY + 3);
 
-    $display("FIGURE lookup_sets_per_cycle %0.4f", real'(measured_sets) / real'(measure_to - measure_from));
+    $display("FIGURE lookup_sets_per_cycle %0.4f",
+             real'(measured_sets) / real'(measure_to - measure_from));
     $display("FIGURE bits_read_per_cycle %0.1f",
              128.0 * real'(measured_rows) / real'(measure_to - measure_from));
     if (measured_sets != measure_to - measure_from || measured_rows != 8 * measured_sets) begin
@@ -1323,7 +1324,8 @@ module yreka_adf_tb;
     end
     for (int t = 0; t < TABLES; t++) begin
       write_table(t, overhead_word(1'b1, 1'(shape[t][1]), 2'(shape[t][2]), 3'(shape[t][3]),
-                                   2'(shape[t][4]), 3'(shape[t][5]), 10'(shape[t][6]), 10'(shape[t][7])));
+                                   2'(shape[t][4]), 3'(shape[t][5]), 10'(shape[t][6]),
+                                   10'(shape[t][7])));
     end
 
     // rows read by in-range entries
@@ -1380,8 +1382,8 @@ module yreka_adf_tb;
   endtask
 
   task automatic run_axi();
-    axi_op       write_op_local;
-    axi_op       read_op_local;
+    axi_access       sent_write;
+    axi_access       sent_read;
     logic [15:0] unmapped [16];
 
     // reset values
@@ -1473,45 +1475,45 @@ module yreka_adf_tb;
     check_row(0, 5);
 
     // write and read offered together
-    write_op_local = new_write(overhead_addr(9), 32'h0C0F_FEE5);
-    read_op_local = new_read(overhead_addr(9));
-    read_op_local.with_previous = 1'b1;
-    axi_queue.push_back(write_op_local);
-    axi_queue.push_back(read_op_local);
-    axi_wait(read_op_local);
-    if (read_op_local.rdata !== 32'h0C0F_FEE5) begin
+    sent_write = new_write(overhead_addr(9), 32'h0C0F_FEE5);
+    sent_read = new_read(overhead_addr(9));
+    sent_read.with_previous = 1'b1;
+    axi_queue.push_back(sent_write);
+    axi_queue.push_back(sent_read);
+    axi_wait(sent_read);
+    if (sent_read.rdata !== 32'h0C0F_FEE5) begin
       fail("the read offered with a write of the same address missed the new value");
     end
-    read_op_local = new_read(stage_addr(4, 2));
-    write_op_local = new_write(stage_addr(4, 2), 32'h7777_1111, 4'b0011);
-    write_op_local.with_previous = 1'b1;
-    axi_queue.push_back(read_op_local);
-    axi_queue.push_back(write_op_local);
-    axi_wait(read_op_local);
+    sent_read = new_read(stage_addr(4, 2));
+    sent_write = new_write(stage_addr(4, 2), 32'h7777_1111, 4'b0011);
+    sent_write.with_previous = 1'b1;
+    axi_queue.push_back(sent_read);
+    axi_queue.push_back(sent_write);
+    axi_wait(sent_read);
 
     // split AW and W, slow BREADY and RREADY
-    write_op_local = new_write(overhead_addr(10), 32'h1111_2222);
-    write_op_local.data_delay = 3;
-    axi_queue.push_back(write_op_local);
-    write_op_local = new_write(overhead_addr(11), 32'h3333_4444);
-    write_op_local.address_delay = 2;
-    axi_queue.push_back(write_op_local);
-    write_op_local = new_write(overhead_addr(12), 32'h5555_6666);
-    write_op_local.ready_delay = 5;
-    axi_queue.push_back(write_op_local);
-    read_op_local = new_read(overhead_addr(12));
-    read_op_local.ready_delay = 6;
-    axi_queue.push_back(read_op_local);
-    read_op_local = new_read(overhead_addr(10));
-    read_op_local.address_delay = 1;
-    axi_queue.push_back(read_op_local);
+    sent_write = new_write(overhead_addr(10), 32'h1111_2222);
+    sent_write.data_delay = 3;
+    axi_queue.push_back(sent_write);
+    sent_write = new_write(overhead_addr(11), 32'h3333_4444);
+    sent_write.address_delay = 2;
+    axi_queue.push_back(sent_write);
+    sent_write = new_write(overhead_addr(12), 32'h5555_6666);
+    sent_write.ready_delay = 5;
+    axi_queue.push_back(sent_write);
+    sent_read = new_read(overhead_addr(12));
+    sent_read.ready_delay = 6;
+    axi_queue.push_back(sent_read);
+    sent_read = new_read(overhead_addr(10));
+    sent_read.address_delay = 1;
+    axi_queue.push_back(sent_read);
     for (int i = 0; i < 6; i++) begin
       axi_queue.push_back(new_read(overhead_addr(11)));
       axi_queue.push_back(new_write(stage_addr(i, 3), random_word()));
     end
-    read_op_local = new_read(stage_addr(5, 3));
-    axi_queue.push_back(read_op_local);
-    axi_wait(read_op_local);
+    sent_read = new_read(stage_addr(5, 3));
+    axi_queue.push_back(sent_read);
+    axi_wait(sent_read);
 
     // lookups of a written table
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -1529,7 +1531,7 @@ module yreka_adf_tb;
 
   task automatic run_errors();
     logic [31:0] count;
-    axi_op       write_op_local;
+    axi_access       sent_write;
     int          from_accept;
     int          from_response;
 
@@ -1656,28 +1658,28 @@ module yreka_adf_tb;
     // between its handshake and its response, and only increments after that edge count.
     cfg_write(ADDR_ERROR_COUNT, 32'h8000_0000);
     settle();
-    gen_valid_percent = 100;
+    generator_valid_percent = 100;
     for (int j = 0; j < RESULTS; j++) begin
-      gen_hit_percent[j] = j == 0 ? 100 : 0;
-      gen_table[j] = 5;
-      gen_ptr_base[j] = 0;
-      gen_ptr_span[j] = 1;
-      gen_error_percent[j] = 0;
+      generator_hit_percent[j] = j == 0 ? 100 : 0;
+      generator_table[j] = 5;
+      generator_ptr_base[j] = 0;
+      generator_ptr_span[j] = 1;
+      generator_error_percent[j] = 0;
     end
     traffic_mode = TRAFFIC_GENERATED;
     wait_cycles(20);
-    write_op_local = new_write(ADDR_ERROR_COUNT, 32'h0000_0100);
-    axi_queue.push_back(write_op_local);
-    axi_wait(write_op_local);
+    sent_write = new_write(ADDR_ERROR_COUNT, 32'h0000_0100);
+    axi_queue.push_back(sent_write);
+    axi_wait(sent_write);
     wait_cycles(6);
     traffic_mode = TRAFFIC_IDLE;
     wait_cycles(LATENCY + 3);
     from_accept = 0;
     from_response = 0;
-    for (int c = write_op_local.accept_cycle - 2; c <= cycle; c++) begin
+    for (int c = sent_write.accept_cycle - 2; c <= cycle; c++) begin
       if (error_shown[c % HISTORY]) begin
         from_accept = from_accept + 1;
-        if (c >= write_op_local.response_cycle) begin
+        if (c >= sent_write.response_cycle) begin
           from_response = from_response + 1;
         end
       end
@@ -1698,12 +1700,46 @@ module yreka_adf_tb;
     traffic_mode = TRAFFIC_IDLE;
     wait_cycles(LATENCY + 3);
     check_registers();
+
+    // conflicts on every bank between every pair of results
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      write_row(bank, 'h3D0, random_row());
+      write_format(bank, 0, standard_format(bank, 0));
+      write_table(bank, overhead_word(1'b1, 1'b0, 2'd0, 3'd0, 2'd0, 3'(bank), 10'h3D0, 10'h3D0));
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int i = 0; i < RESULTS; i++) begin
+        for (int k = i + 1; k < RESULTS; k++) begin
+          push_lookup(add_hit(single(i, bank, 0), k, bank, 0));
+        end
+      end
+      push_lookup(add_hit(single(bank % RESULTS, bank, 0), (bank + 1) % RESULTS,
+                          (bank + 1) % NUM_BANKS, 0));
+    end
+    drain();
+
+    // conflicts at the last bank of 2-row and 4-row stripes from every base bank
+    for (int size = 1; size <= 2; size++) begin
+      for (int base = 0; base < NUM_BANKS; base++) begin
+        write_table(8 + base, overhead_word(1'b1, 1'b0, 2'(size), 3'd0, 2'd0, 3'(base), 10'h3D0,
+                                            10'h3D0));
+      end
+      for (int base = 0; base < NUM_BANKS; base++) begin
+        push_lookup(add_hit(single(base % 3, 8 + base, 0), 3,
+                            (base + (1 << size) - 1) % NUM_BANKS, 0));
+        if (size == 1) begin
+          push_lookup(add_hit(single(base % 3, 8 + base, 0), 3, (base + 2) % NUM_BANKS, 0));
+        end
+      end
+      drain();
+    end
+    check_registers();
     sweep_sources(2);
   endtask
 
   task automatic run_core_reset();
-    axi_op op;
-    axi_op status_read;
+    axi_access access;
+    axi_access status_read;
     logic [127:0] stage_value;
 
     setup_workload(1, 1'b1);
@@ -1723,16 +1759,16 @@ module yreka_adf_tb;
     // reset during a queued row write
     settle();
     traffic_mode = TRAFFIC_GENERATED;
-    gen_error_percent[2] = 20;
+    generator_error_percent[2] = 20;
     wait_cycles(20);
-    op = new_write(row_cmd_addr(1), row_cmd_word(1'b1, 10'h0FF));
-    axi_queue.push_back(op);
-    while (!op.accepted) begin
+    access = new_write(row_cmd_addr(1), row_cmd_word(1'b1, 10'h0FF));
+    axi_queue.push_back(access);
+    while (!access.accepted) begin
       tick();
     end
     wait_cycles(30);
     core_reset_pulse(20);
-    if (!op.done || !op.core_reset_hit) begin
+    if (!access.done || !access.core_reset_hit) begin
       fail("the row write cut by the core reset was not answered during the reset");
     end
 
@@ -1763,14 +1799,18 @@ module yreka_adf_tb;
     end
 
     // SRAM rows kept
-    write_table(0, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'd0, 3'd0, WORKLOAD_ROW[0], WORKLOAD_ROW[0]));
-    write_table(1, overhead_word(1'b1, 1'b0, 2'd1, 3'd0, 2'd1, 3'd4, WORKLOAD_ROW[1], WORKLOAD_ROW[1]));
-    write_table(2, overhead_word(1'b1, 1'b0, 2'd0, 3'd1, 2'd2, 3'd6, WORKLOAD_ROW[2], WORKLOAD_ROW[2]));
-    write_table(3, overhead_word(1'b1, 1'b1, 2'd0, 3'd0, 2'd3, 3'd7, WORKLOAD_ROW[3], WORKLOAD_ROW[3]));
+    write_table(0, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'd0, 3'd0, WORKLOAD_ROW[0],
+                                 WORKLOAD_ROW[0]));
+    write_table(1, overhead_word(1'b1, 1'b0, 2'd1, 3'd0, 2'd1, 3'd4, WORKLOAD_ROW[1],
+                                 WORKLOAD_ROW[1]));
+    write_table(2, overhead_word(1'b1, 1'b0, 2'd0, 3'd1, 2'd2, 3'd6, WORKLOAD_ROW[2],
+                                 WORKLOAD_ROW[2]));
+    write_table(3, overhead_word(1'b1, 1'b1, 2'd0, 3'd0, 2'd3, 3'd7, WORKLOAD_ROW[3],
+                                 WORKLOAD_ROW[3]));
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       write_format(bank, workload_format_number(bank), workload_format(bank));
     end
-    gen_error_percent[2] = 0;
+    generator_error_percent[2] = 0;
     settle();
     traffic_mode = TRAFFIC_GENERATED;
     wait_cycles(40);
@@ -1798,14 +1838,14 @@ module yreka_adf_tb;
   endtask
 
   task automatic run_cfg_reset();
-    axi_op op;
-    axi_op follow;
+    axi_access access;
+    axi_access follow;
 
     setup_workload(1, 1'b1);
     settle();
     traffic_mode = TRAFFIC_GENERATED;
-    gen_valid_percent = 90;
-    gen_error_percent[0] = 5;
+    generator_valid_percent = 90;
+    generator_error_percent[0] = 5;
     wait_cycles(24);
 
     // reset in mid-traffic
@@ -1822,13 +1862,13 @@ module yreka_adf_tb;
     wait_cycles(30);
 
     // reset in mid-access
-    op = new_read(format_addr(3, 0, 1));
-    axi_queue.push_back(op);
-    while (!op.accepted) begin
+    access = new_read(format_addr(3, 0, 1));
+    axi_queue.push_back(access);
+    while (!access.accepted) begin
       tick();
     end
     cfg_reset_pulse(9);
-    if (!op.aborted || op.responded) begin
+    if (!access.aborted || access.responded) begin
       fail("the read in flight at the cfg reset was answered");
     end
     follow = new_read(overhead_addr(0));
@@ -1858,7 +1898,8 @@ module yreka_adf_tb;
       write_row(bank, 'h3F0, random_row());
     end
     for (int f = 0; f < FORMATS; f++) begin
-      write_table(8 + f, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'(f), 3'd0, WORKLOAD_ROW[0], WORKLOAD_ROW[0]));
+      write_table(8 + f, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'(f), 3'd0, WORKLOAD_ROW[0],
+                                       WORKLOAD_ROW[0]));
       write_table(12 + f, overhead_word(1'b1, 1'b1, 2'd2, 3'd0, 2'(f), 3'd4, 10'h3F0, 10'h3F0));
     end
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -1882,7 +1923,8 @@ module yreka_adf_tb;
       push_lookup(single(t, t, t == 3 ? int'(WORKLOAD_ROW[3]) : 0));
       push_lookup(single((t + 1) % RESULTS, t, 0));
     end
-    push_lookup(add_hit(add_hit(add_hit(single(0, 0, 0), 1, 1, 0), 2, 2, 0), 3, 3, WORKLOAD_ROW[3]));
+    push_lookup(add_hit(add_hit(add_hit(single(0, 0, 0), 1, 1, 0), 2, 2, 0), 3, 3,
+                        WORKLOAD_ROW[3]));
     for (int t = 8; t < TABLES; t++) begin
       push_lookup(single(t % RESULTS, t, t < 12 ? 0 : 'h3F0));
     end
@@ -1890,7 +1932,8 @@ module yreka_adf_tb;
 
     // empty formats
     for (int f = 0; f < FORMATS; f++) begin
-      write_table(8 + f, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'(f), 3'd0, WORKLOAD_ROW[0], WORKLOAD_ROW[0]));
+      write_table(8 + f, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'(f), 3'd0, WORKLOAD_ROW[0],
+                                       WORKLOAD_ROW[0]));
       write_table(12 + f, overhead_word(1'b1, 1'b1, 2'd2, 3'd0, 2'(f), 3'd4, 10'h3F0, 10'h3F0));
     end
     for (int t = 8; t < TABLES; t++) begin
@@ -1917,9 +1960,9 @@ module yreka_adf_tb;
   endtask
 
   task automatic run_r2();
-    axi_op        row_write;
-    axi_op        overhead_write;
-    axi_op        status_read;
+    axi_access        row_write;
+    axi_access        overhead_write;
+    axi_access        status_read;
     logic [127:0] old_value;
     logic [127:0] new_value;
     logic [127:0] seen;
@@ -1989,7 +2032,7 @@ module yreka_adf_tb;
   endtask
 
   task automatic run_r3();
-    axi_op        row_write;
+    axi_access        row_write;
     logic [127:0] new_value;
 
     setup_workload(1, 1'b1);
@@ -2038,14 +2081,14 @@ module yreka_adf_tb;
   endtask
 
   task automatic run_r7();
-    axi_op op;
+    axi_access access;
 
     setup_workload(2, 1'b1);
     settle();
 
     // banks 4, 5 and 7 mostly idle
-    gen_hit_percent[1] = 20;
-    gen_hit_percent[3] = 0;
+    generator_hit_percent[1] = 20;
+    generator_hit_percent[3] = 0;
     traffic_mode = TRAFFIC_GENERATED;
     wait_cycles(10);
     for (int i = 0; i < 6; i++) begin
@@ -2056,17 +2099,27 @@ module yreka_adf_tb;
     // row write on an idle bank
     write_row(7, int'(WORKLOAD_ROW[3]), random_row());
     settle();
-    gen_hit_percent[3] = 50;
+    generator_hit_percent[3] = 50;
     wait_cycles(40);
-    gen_hit_percent[3] = 0;
+    generator_hit_percent[3] = 0;
     write_row(7, int'(WORKLOAD_ROW[3]) + 1, random_row());
-    op = new_write(row_cmd_addr(5), row_cmd_word(1'b0, WORKLOAD_ROW[1] + 10'd1));
-    axi_queue.push_back(op);
-    axi_wait(op);
-    gen_hit_percent[3] = 100;
-    gen_hit_percent[1] = 0;
+    access = new_write(row_cmd_addr(5), row_cmd_word(1'b0, WORKLOAD_ROW[1] + 10'd1));
+    axi_queue.push_back(access);
+    axi_wait(access);
+    generator_hit_percent[3] = 100;
+    generator_hit_percent[1] = 0;
     for (int w = 0; w < 4; w++) begin
       cfg_read(readback_addr(5, w));
+    end
+    settle();
+
+    // row accesses that wait a few cycles for an idle slot, on every bank
+    for (int j = 0; j < RESULTS; j++) begin
+      generator_hit_percent[j] = 75;
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      check_row(bank, int'(WORKLOAD_ROW[workload_format_number(bank)]) + 1);
+      write_row(bank, int'(WORKLOAD_ROW[workload_format_number(bank)]), random_row());
     end
     settle();
     wait_cycles(20);
@@ -2204,8 +2257,9 @@ module yreka_adf_tb;
       return;
     end
     finished = 1'b1;
-    $display("%s: %0d cycles, %0d packets (%0d with op_error), %0d rows, %0d byte slots, %0d accesses",
-             test_name, cycle, packets_seen, error_packets_seen, rows_seen, slots_seen, accesses_seen);
+    $display("%s: %0d cycles, %0d packets (%0d with op_error), %0d rows, %0d slots, %0d accesses",
+             test_name, cycle, packets_seen, error_packets_seen, rows_seen, slots_seen,
+             accesses_seen);
     $display("FIGURE latency_cycles %0d", max_latency);
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -2279,21 +2333,21 @@ module yreka_adf_tb;
     measured_rows = 0;
     traffic_mode = TRAFFIC_IDLE;
     script.delete();
-    gen_valid_percent = 0;
+    generator_valid_percent = 0;
     for (int j = 0; j < RESULTS; j++) begin
-      gen_hit_percent[j] = 0;
-      gen_table[j] = 0;
-      gen_ptr_base[j] = 0;
-      gen_ptr_span[j] = 1;
-      gen_error_percent[j] = 0;
+      generator_hit_percent[j] = 0;
+      generator_table[j] = 0;
+      generator_ptr_base[j] = 0;
+      generator_ptr_span[j] = 1;
+      generator_error_percent[j] = 0;
     end
     for (int t = 0; t < TABLES; t++) begin
       random_ptr_base[t] = 0;
       random_ptr_span[t] = 0;
     end
     axi_queue.delete();
-    write_op = null;
-    read_op = null;
+    write_access = null;
+    read_access = null;
     write_state = CHANNEL_IDLE;
     read_state = CHANNEL_IDLE;
     outstanding_before = 1'b0;
