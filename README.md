@@ -35,7 +35,8 @@ Placement figures come from commit 699003f (RTL, constraints and flow) and bench
 | Estimates against extraction | 5% capacitance, 10% delay | not yet measured (no extraction yet) | |
 | Stage-to-stage slack | no endpoint worse by over 15 ps | not yet measured | |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, control 18 of 20; bank 28 of 30, control 18 of 20 | `make ci` at commit 87ecc5d |
-| Coverage | 90% of lines and branches | not yet run | |
+| Coverage | 90% of lines and branches | top: 100% of 266 lines and 95 branches; bank not yet run | `signoff run --only coverage` on the testbench before commit e1f1742 |
+| Gate-level runs | every run on both netlists | synthesized top netlist: all 12 runs pass from three random starts and all ones; final netlist not built | `signoff run --only gatesim`, same testbench |
 | Sign-off | SIGNOFF PASS at both levels | not run (first full pass is open) | |
 
 Cell counts at placement: a bank has 17,417 cells (3,223 scan flops, 176 clock gates, 1,910
@@ -52,11 +53,12 @@ twelve-run self-checking testbench (all runs pass on the RTL); the full RTL at b
 constraints of both modes; the flow to placement at both levels on designed floorplans; CI.
 
 Open: scan chain stitching, the top's clock tree, hold repair at FF, detailed routing (the
-bank's first attempt was stopped), GDS, extraction, the full
-sign-off run of both levels, coverage, gate-level runs, IR drop, the correlation and
-stage-to-stage figures, and the project's own scan, four-state, flat-timing and SLVT scripts.
-Every check that has run so far passes, so `signoff/pending` has no rows yet. Seven mutants
-survive the bench and are listed in the specification's verification section.
+bank's first attempt was stopped), GDS, extraction, the full sign-off run of both levels,
+coverage and gate-level runs in CI and at the bank, IR drop, the correlation and stage-to-stage
+figures, and the project's own scan, four-state, flat-timing and SLVT scripts. Every check that
+has run so far passes, so `signoff/pending` has no rows yet. Seven mutants survive the bench;
+they and the bench's other known weaknesses are listed in the specification's verification
+section.
 
 ## Using the repository
 
