@@ -79,6 +79,25 @@ if {[catch {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
+
+  # The SPEF must be this design's, with nets in it.
+  set spef_design ""
+  set spef_nets 0
+  set channel [open $spef_file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "\*D_NET *" $line]} {
+      incr spef_nets
+    } elseif {[regexp {^\*DESIGN\s+"([^"]*)"} $line -> name]} {
+      set spef_design $name
+    }
+  }
+  close $channel
+  if {$spef_design ne [$block getName]} {
+    error "$spef_file is of design '$spef_design', not [$block getName]"
+  }
+  if {$spef_nets == 0} {
+    error "$spef_file has no nets"
+  }
   if {![grt::have_routes]} {
     error "$odb_file holds no global route"
   }
@@ -154,22 +173,6 @@ if {[catch {
   }
   if {$routed == 0} {
     error "$odb_file has no routed net"
-  }
-
-  # The SPEF must be this design's and cover its routed nets.
-  set spef_design ""
-  set spef_nets 0
-  set channel [open $spef_file]
-  while {[gets $channel line] >= 0} {
-    if {[string match "\*D_NET *" $line]} {
-      incr spef_nets
-    } elseif {[regexp {^\*DESIGN\s+"([^"]*)"} $line -> name]} {
-      set spef_design $name
-    }
-  }
-  close $channel
-  if {$spef_design ne [$block getName]} {
-    error "$spef_file is of design '$spef_design', not [$block getName]"
   }
   if {$spef_nets < $routed} {
     error "$spef_file has $spef_nets nets, and $odb_file has $routed routed nets"
