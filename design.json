@@ -16,6 +16,7 @@
     "rtl/adf_cfg_bridge.sv",
     "rtl/adf_header_pipe.sv",
     "rtl/adf_lookup.sv",
+    "rtl/adf_merge_column.sv",
     "rtl/adf_merge.sv",
     "rtl/adf_overhead.sv",
     "rtl/adf_status.sv",

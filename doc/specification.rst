@@ -213,6 +213,11 @@ The RTL has one module per file. The modules and the units they hold are listed 
      - top
      - Carries the packet's valid and error bits beside the banks, ORs the slices and flags
        collisions (stage 8), and forms ``op_error`` for the east port registers (stage 9).
+   * - ``adf_merge_column``
+     - top
+     - One bank column's share of stage 8: ORs its two banks' slices into the bus from the
+       west and flags slots driven twice. Kept whole through synthesis, so the spine carries
+       one merged bus east from each column.
    * - ``adf_header_pipe``
      - top
      - The header vector's two register stages.

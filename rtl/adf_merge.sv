@@ -31,20 +31,42 @@ module adf_merge
   end
 
   // stage 8: OR of the slices and slot collisions
+  // Bank c sits in the north row and bank c + NUM_BANKS/2 below it in the south row, so each
+  // column ORs its two slices into the bus from the west and passes one bus east. The chain
+  // is kept through synthesis, which would otherwise rebuild it as one tree at the east end,
+  // and the spine would then carry every bank's slice there.
+  localparam int COLUMNS = NUM_BANKS / 2;
+
+  (* keep *) logic [COLUMNS:0][SLOTS*8-1:0] chain_data;
+  (* keep *) logic [COLUMNS:0][SLOTS-1:0]   chain_valid;
+  (* keep *) logic [COLUMNS:0][SLOTS-1:0]   chain_collision;
+
+  assign chain_data[0] = '0;
+  assign chain_valid[0] = '0;
+  assign chain_collision[0] = '0;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    adf_merge_column u_column (
+      .west_data      (chain_data[c]),
+      .west_valid     (chain_valid[c]),
+      .west_collision (chain_collision[c]),
+      .north_data     (xb_data[SLOTS*8*c +: SLOTS*8]),
+      .north_valid    (xb_byte_valid[SLOTS*c +: SLOTS]),
+      .south_data     (xb_data[SLOTS*8*(c+COLUMNS) +: SLOTS*8]),
+      .south_valid    (xb_byte_valid[SLOTS*(c+COLUMNS) +: SLOTS]),
+      .east_data      (chain_data[c+1]),
+      .east_valid     (chain_valid[c+1]),
+      .east_collision (chain_collision[c+1])
+    );
+  end
+
   logic [SLOTS*8-1:0] merged_data;
   logic [SLOTS-1:0]   merged_valid;
   logic [SLOTS-1:0]   collision;
 
-  always_comb begin
-    merged_data = '0;
-    merged_valid = '0;
-    collision = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      merged_data = merged_data | xb_data[SLOTS*8*b +: SLOTS*8];
-      collision = collision | (merged_valid & xb_byte_valid[SLOTS*b +: SLOTS]);
-      merged_valid = merged_valid | xb_byte_valid[SLOTS*b +: SLOTS];
-    end
-  end
+  assign merged_data = chain_data[COLUMNS];
+  assign merged_valid = chain_valid[COLUMNS];
+  assign collision = chain_collision[COLUMNS];
 
   logic [SLOTS*8-1:0] merge_data;
   logic [SLOTS-1:0]   merge_valid;
