@@ -26,9 +26,31 @@ finish-%: eco-%
 	  flow/stages/finish.tcl build/$*/6_eco.odb $(call level_inputs,$*),\
 	  LEVEL=$*$(back_env_$*) $(OPENROAD) flow/stages/finish.tcl)
 
-# Sign-off of each level, the bank's first, since the top's levels check reads the bank's run
-.PHONY: signoff
-signoff: signoff-adf_bank signoff-yreka_adf
+# Sign-off of each level, the bank's first, since the top's levels check reads the bank's run,
+# then the project's own physical checks (scripts/README.rst). Each exits 1 on a miss and 2
+# when it cannot run; `make -k signoff` runs them all and lists every failure.
+.PHONY: signoff phys-checks flat-timing
+signoff: signoff-adf_bank signoff-yreka_adf phys-checks
+
+phys-checks: $(foreach level,adf_bank yreka_adf,slvt-$(level) utilization-$(level) \
+  correlation-$(level) stage-slack-$(level) scan-chains-$(level) scan-shift-$(level)) flat-timing
+
+PHYS_OPENROAD := openroad -no_init -no_splash -exit -threads $$THREADS
+
+slvt-%: finish-%
+	LEVEL=$* SLVT_INPUT=build/$*/6_final.odb $(PHYS_OPENROAD) scripts/slvt_share.tcl
+
+utilization-%: place-%
+	LEVEL=$* UTIL_INPUT=build/$*/4_place.odb $(PHYS_OPENROAD) scripts/utilization.tcl
+
+correlation-%: route-%
+	LEVEL=$* $(PHYS_OPENROAD) scripts/correlation.tcl
+
+stage-slack-%: route-%
+	LEVEL=$* tclsh scripts/stage_slack.tcl
+
+flat-timing: finish-yreka_adf
+	tclsh scripts/flat_timing.tcl
 
 signoff-adf_bank: finish-adf_bank
 	signoff run signoff/adf_bank.toml -j $(SIGNOFF_JOBS)

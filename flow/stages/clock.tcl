@@ -35,6 +35,41 @@ if {[file exists flow/$level/clock.tcl]} {
 }
 puts "clock: tree built in [expr {[clock seconds] - $tree_start}] s"
 
+# Gated branches
+# The tree builder gives every clock gate's output net a small tree of its own, with the root
+# buffer at its head, to balance it against the register tree. In the bank that was three
+# BUFx24 behind each of the 176 byte gates, 535 in all and 234 um2 (7% of the cell area),
+# packed into the configuration rows, which reached 92% in 10 um bins. Behind a gate, where a
+# branch drives eight registers, every buffer becomes the smallest clock buffer. Repair
+# after the tree deals with the arrival that this moves.
+set small_clock_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match clkbuf* [$load getName]]} {
+        continue
+      }
+      if {[$load getMaster] ne $small_clock_buffer} {
+        $load swapMaster $small_clock_buffer
+        incr resized
+      }
+      lappend nets [[$load findITerm Y] getNet]
+    }
+  }
+}
+puts "clock: $resized clock buffers behind clock gates resized to [$small_clock_buffer getName]"
+
 # SRAM clock pins onto the register tree
 # The tree builder drives the clock gates from a tree of their own (core_clk, about 100 ps
 # shallower) and the registers from core_clk_regs. Each SRAM gets a clock buffer of its own,

@@ -61,9 +61,13 @@ proc report_slack {stage title} {
 estimate_parasitics -global_routing
 report_slack global_route "after global route and repair, global-route parasitics"
 
+# The global route, so that detailed routing can be tried again without it
+save_stage 6_global
+
 # Detailed route
+# A marker report after every pass shows where a slow run spends its passes.
 set route_start [clock seconds]
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $route_start}] s"
 
 # Antennas
