@@ -582,6 +582,8 @@ rule above. Requests presented at the bank's pins in cycle t are on ``xb_`` in c
 A row command presented at the pins in cycle c may use the slots of the request sets presented
 in cycles c + 1 to c + 4,096. When none of them leaves the bank idle, ``cfg_ack`` and
 ``cfg_error`` are high in cycle c + 4,098.
+A register write presented at the pins in cycle c is acknowledged in cycle c + 2, and a register
+read in cycle c + 3, with its word on ``cfg_rdata``.
 ``bank_rst_n`` is registered once inside the bank, so ``bank_rst_n`` presented low in cycle t
 resets the bank's flops at edge t + 2, and ``xb_`` is zero from cycle t + 3. The top drives ``bank_rst_n`` from a register behind its
 own core reset port register. Only the bank whose ``bank_id`` equals ``cfg_bank`` answers a ``cfg_valid``.

@@ -538,12 +538,14 @@ all. A bank's flops can be counted from the structure.
      - 576
    * - ``cfg_rdata``, ``cfg_ack``, ``cfg_error``
      - 34
+   * - Read word select and its valid (48 + 1), registered between the decode and ``cfg_rdata``
+     - 49
    * - Stage 4 state, row access and timeout counter, reset register
      - about 40
    * - Total
-     - about 3,225
+     - about 3,275
 
-About 3,200 flops over four chains gives about 800 per chain. The format map and its two pipeline
+About 3,270 flops over four chains gives about 820 per chain. The format map and its two pipeline
 copies are 60% of the flops, which is why the format travels encoded.
 
 The top's flops are the 101 ``mr_`` port registers, 2,560 header vector registers, about 95 in the

@@ -1,6 +1,7 @@
 // Configuration registers of the bank. An access is registered at the pins and decoded in the next
-// cycle, where a write opens the clock gates of the bytes it strobes and a read selects the word
-// for cfg_rdata, both acknowledged at the following edge. A row command waits for request select
+// cycle, where a write opens the clock gates of the bytes it strobes and is acknowledged at the
+// following edge. A read registers its decoded word select there, and the selected word goes to
+// cfg_rdata with the acknowledge one edge later. A row command waits for request select
 // to find an idle slot, and is acknowledged once the SRAM has the write or READBACK has the row,
 // or with cfg_error if it waits ROW_TIMEOUT_CYCLES.
 module adf_bank_config
@@ -62,6 +63,9 @@ module adf_bank_config
   logic                     row_expired;
   logic [TIMER_BITS-1:0]    row_timer;
   logic [ROW_BYTES*8-1:0]   readback;
+  logic [READ_WORDS-1:0]    read_hits;
+  logic [READ_WORDS-1:0]    read_select;
+  logic                     read_valid;
   logic [WORD_BITS-1:0]     read_terms [READ_WORDS];
   logic [WORD_BITS-1:0]     read_word;
 
@@ -109,7 +113,8 @@ module adf_bank_config
       );
 
       assign format_map[f*FORMAT_MAP_BITS + w*WORD_BITS +: WORD_BITS] = word_value;
-      assign read_terms[f*FORMAT_WORDS + w] = {WORD_BITS{word_hit}} & word_value;
+      assign read_hits[f*FORMAT_WORDS + w] = word_hit;
+      assign read_terms[f*FORMAT_WORDS + w] = {WORD_BITS{read_select[f*FORMAT_WORDS + w]}} & word_value;
     end
   end
 
@@ -131,7 +136,8 @@ module adf_bank_config
     );
 
     assign stage_data[w*WORD_BITS +: WORD_BITS] = word_value;
-    assign read_terms[FORMATS*FORMAT_WORDS + w] = {WORD_BITS{word_hit}} & word_value;
+    assign read_hits[FORMATS*FORMAT_WORDS + w] = word_hit;
+    assign read_terms[FORMATS*FORMAT_WORDS + w] = {WORD_BITS{read_select[FORMATS*FORMAT_WORDS + w]}} & word_value;
   end
 
   // Row read-back
@@ -147,10 +153,25 @@ module adf_bank_config
     logic word_hit;
 
     assign word_hit = (cfg_addr_q == CFG_ADDR_BITS'(READBACK_ADDR + w));
-    assign read_terms[FORMATS*FORMAT_WORDS + ROW_WORDS + w] = {WORD_BITS{word_hit}} & readback[w*WORD_BITS +: WORD_BITS];
+    assign read_hits[FORMATS*FORMAT_WORDS + ROW_WORDS + w] = word_hit;
+    assign read_terms[FORMATS*FORMAT_WORDS + ROW_WORDS + w] = {WORD_BITS{read_select[FORMATS*FORMAT_WORDS + ROW_WORDS + w]}} & readback[w*WORD_BITS +: WORD_BITS];
   end
 
   // Read select
+  // The decoded word select is registered, so that the address decode and the OR of 48 words
+  // gathered from across the bank each get a cycle. In one cycle the path missed setup at SS by
+  // 146 ps on global-route parasitics (cfg_addr_q to cfg_rdata). The bridge waits for cfg_ack,
+  // so the extra cycle only lengthens a read.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_select <= '0;
+      read_valid <= 1'b0;
+    end else begin
+      read_select <= read_access ? read_hits : '0;
+      read_valid <= read_access;
+    end
+  end
+
   always_comb begin
     read_word = '0;
     for (int r = 0; r < READ_WORDS; r++) begin
@@ -189,9 +210,11 @@ module adf_bank_config
       cfg_error <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      cfg_ack <= (selected && !row_command) || (row_start && row_write) || row_read || row_expired;
+      cfg_ack <= (write_access && !row_command) || read_valid || (row_start && row_write) || row_read
+                 || row_expired;
       cfg_error <= row_expired;
-      cfg_rdata <= read_access ? read_word : '0;
+      // read_select is zero except in the cycle after a read, so read_word is too.
+      cfg_rdata <= read_word;
     end
   end
 
