@@ -8,14 +8,19 @@ clock-%: place-%
 	  flow/stages/clock.tcl $(wildcard flow/$*/clock.tcl) build/$*/4_place.odb $(call level_inputs,$*),\
 	  LEVEL=$*$(back_env_$*) $(OPENROAD) flow/stages/clock.tcl)
 
-route-%: clock-%
-	$(call stage,$*,6_route,build/$*/6_route.odb,\
-	  flow/stages/route.tcl flow/$*/route.tcl build/$*/5_clock.odb $(call level_inputs,$*),\
+groute-%: clock-%
+	$(call stage,$*,6_global,build/$*/6_global.odb,\
+	  flow/stages/global_route.tcl flow/stages/slack_report.tcl flow/$*/route.tcl build/$*/5_clock.odb $(call level_inputs,$*),\
+	  LEVEL=$*$(back_env_$*) $(OPENROAD) flow/stages/global_route.tcl)
+
+route-%: groute-%
+	$(call stage,$*,6_route,build/$*/6_route.odb build/$*/6_route.spef,\
+	  flow/stages/route.tcl flow/stages/slack_report.tcl flow/$*/route.tcl build/$*/6_global.odb $(call level_inputs,$*),\
 	  LEVEL=$*$(back_env_$*) $(OPENROAD) flow/stages/route.tcl)
 
 eco-%: route-%
 	$(call stage,$*,6_eco,build/$*/6_eco.odb build/$*/6_eco.spef,\
-	  flow/stages/eco.tcl build/$*/6_route.odb build/$*/6_route.spef $(call level_inputs,$*),\
+	  flow/stages/eco.tcl flow/stages/slack_report.tcl flow/$*/route.tcl build/$*/6_route.odb build/$*/6_route.spef $(call level_inputs,$*),\
 	  LEVEL=$*$(back_env_$*) $(OPENROAD) flow/stages/eco.tcl)
 
 # The top's GDS takes in the bank's.

@@ -1,6 +1,7 @@
 # ECO stage: timing repair on the routed database with extracted parasitics, then a
 # detailed route of the nets that changed
 source flow/lib/session.tcl
+source flow/stages/slack_report.tcl
 
 set ::clock_tree_built 1
 open_stage 6_route [list $setup_corner $hold_corner]
@@ -9,24 +10,7 @@ foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $build_dir/6_route.spef
 }
 
-proc report_eco_slack {name title} {
-  set out [open $::report_dir/${name}_slack.rpt w]
-  puts $out "Slack $title (ps)"
-  puts $out [format "  %-8s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-  foreach corner [list $::setup_corner $::hold_corner] {
-    set scene [sta::find_scene $corner]
-    set figures {}
-    foreach side {max min} {
-      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-      lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-    }
-    puts $out [format "  %-8s %10.1f %10.1f %10.1f %10.1f" $corner {*}$figures]
-    puts [format "report: %s %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $name \
-      $corner {*}$figures]
-  }
-  close $out
-}
-report_eco_slack eco_start "on the routed database, extracted"
+report_slack eco_start "on the routed database, extracted"
 
 # Placement before the edits
 set before [dict create]
@@ -91,7 +75,12 @@ check_supplies none
 
 # Detailed route
 set route_start [clock seconds]
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+source flow/$level/route.tcl
+set route_args {}
+if {$route_end_iteration ne ""} {
+  lappend route_args -droute_end_iter $route_end_iteration
+}
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 {*}$route_args
 puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s"
 if {![file exists $report_dir/eco_drc.rpt]} {
   error "eco: the router wrote no marker report"
@@ -118,5 +107,5 @@ write_spef $build_dir/6_eco.spef
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $build_dir/6_eco.spef
 }
-report_eco_slack eco "after the ECO, extracted"
+report_slack eco "after the ECO, extracted"
 report_setup eco

@@ -9,3 +9,8 @@
 #   0.5 on M2, 0.3 on M3, 0.1 on M4-M7: M2 56.0%, M4 54.3%, M6 21.2% used, a third less M2
 # The second moves the long spine wires off M2, which the cells' pins need.
 set route_layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.1}
+
+# Detailed-route passes
+# A trial of the first pass on four threads had covered a fifth of the die after 20 minutes,
+# so the router stops after the first pass; its markers stand in the route report.
+set route_end_iteration 1
