@@ -2,12 +2,12 @@
 # Stage-to-stage slack rule of one level
 # LEVEL=adf_bank [STAGE_DIR=build/adf_bank] [STAGE_VIEWS="place clock"] [STAGE_SETTINGS=FILE] tclsh scripts/stage_slack.tcl
 
-# Database, stage report and stage margin of each view. The route stage repairs on
-# global-route parasitics and then extracts, so its database gives two views.
+# Database, stage report and stage margin of each view. The global-route stage repairs on
+# its own parasitics; the route stage routes that database in detail and extracts it.
 set view_database {
   place 4_place.odb
   clock 5_clock.odb
-  global_route 6_route.odb
+  global_route 6_global.odb
   extracted 6_route.odb
 }
 set view_report {
