@@ -20,15 +20,18 @@ route-%: groute-%
 
 eco-%: route-%
 	$(call stage,$*,6_eco,build/$*/6_eco.odb build/$*/6_eco.spef,\
-	  flow/stages/eco.tcl flow/stages/slack_report.tcl flow/$*/route.tcl build/$*/6_route.odb build/$*/6_route.spef $(call level_inputs,$*),\
+	  flow/stages/eco.tcl flow/stages/slack_report.tcl build/$*/6_route.odb build/$*/6_route.spef $(call level_inputs,$*),\
 	  LEVEL=$*$(back_env_$*) $(OPENROAD) flow/stages/eco.tcl)
 
 # The top's GDS takes in the bank's.
 finish-yreka_adf: finish-adf_bank
 
-finish-%: eco-%
+# Finish takes the routed database. The ECO stage above is kept out of the chain while routing
+# leaves markers: its one router pass reroutes every marked region, which took 68 minutes at
+# the top's first pass, and its extracted repair waits for a clean route.
+finish-%: route-%
 	$(call stage,$*,6_final,build/$*/6_final.odb build/$*/6_final.gds build/$*/6_final.def build/$*/6_final.v,\
-	  flow/stages/finish.tcl build/$*/6_eco.odb $(call level_inputs,$*),\
+	  flow/stages/finish.tcl build/$*/6_route.odb $(call level_inputs,$*),\
 	  LEVEL=$*$(back_env_$*) $(OPENROAD) flow/stages/finish.tcl)
 
 # Sign-off of each level, the bank's first, since the top's levels check reads the bank's run,

@@ -27,7 +27,7 @@ switch $source {
   }
   default {
     set abstract_dir $build_dir/abstract
-    read_spef -corner $corner $build_dir/6_eco.spef
+    read_spef -corner $corner $build_dir/6_route.spef
   }
 }
 

@@ -75,12 +75,9 @@ check_supplies none
 
 # Detailed route
 set route_start [clock seconds]
-source flow/$level/route.tcl
-set route_args {}
-if {$route_end_iteration ne ""} {
-  lappend route_args -droute_end_iter $route_end_iteration
-}
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 {*}$route_args
+# One pass: it reroutes the changed nets, and on a database that the route stage left with
+# markers, a full set of passes would take as long as that stage did.
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter 1
 puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s"
 if {![file exists $report_dir/eco_drc.rpt]} {
   error "eco: the router wrote no marker report"

@@ -2,7 +2,7 @@
 source flow/lib/session.tcl
 
 set ::clock_tree_built 1
-open_stage 6_eco [list $setup_corner]
+open_stage 6_route [list $setup_corner]
 set block [ord::get_db_block]
 
 # Fill
