@@ -91,3 +91,56 @@ tracks is unlikely. Our guess is pin access in the densest bins (90% and more af
 beside the SRAM pin edges and in the middle column, but that is not confirmed: the router
 writes its marker report only at the end, no run got there, and the markers' places have not
 been read.
+
+Clock-gate branches and the read-back path (this round)
+-------------------------------------------------------
+
+The densest bins after the tree were the configuration rows, and the cause was the tree, not
+hold repair: the tree builder gave each of the 176 byte clock gates a three-buffer tree of its
+own, headed by the root buffer, 535 BUFx24 in all (234 um2, 7% of the cell area). The clock
+stage now turns every buffer behind a clock gate into BUFx4. Same placement, clock stage
+(commit 78645f1 against e669a7e):
+
+::
+
+  cell area after the tree     3,210.6 -> 3,049.0 um2 (utilization 60.8% -> 57.7%)
+  densest 10 um bin            92.3% -> 79.4% (x 60-70, y 60-70 um)
+  SS setup / FF hold           +41.6 / +9.1 -> +40.5 / +9.5 ps
+  FF skew                      31.6 -> 36.4 ps
+
+A trial that fed each SRAM's clock buffer one tree level higher, to clock the SRAMs earlier
+against their 50 ps hold, raised hold buffers from 1,733 to 1,935 and was dropped.
+
+The route stage's global route then showed the configuration read path (``cfg_addr_q`` to
+``cfg_rdata``) at -138.1 ps before repair and -146.5 ps after two rounds: the decode and an OR
+of 48 words gathered across the whole bank in one cycle. The decoded word select is now
+registered (commit ca32b3b), and reads are acknowledged a cycle later. With that, global route
+(commit ca32b3b, 8 threads):
+
+::
+
+  report: setup WNS -97.1 ps, TNS -117.1 ps after global_route
+  report: setup WNS -5.0 ps, TNS -5.1 ps after global_route_repair_1
+  report: setup WNS -55.8 ps, TNS -225.9 ps after global_route_repair_2
+  report: global_route SS setup WNS -55.8 TNS -225.9, hold WNS -4.3 TNS -4.3 ps
+  report: global_route FF setup WNS 118.2 TNS 0.0, hold WNS -29.9 TNS -444.1 ps
+
+The worst path after the second round (``lookup_format[1]`` to ``row_format[117]``) carries ten
+hold buffers and is captured by a leaf buffer whose delay rose to 89 ps at SS on its rerouted
+net. The first pass of detailed routing took 39.7 minutes on 8 threads and left 21,191 markers:
+
+::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+  CutSpcTbl            0      0      0      0    349      0    283      0     27      0
+  EOL                  0   1154      0    444      0    237      0     44      0      1
+  Metal Spacing        3    576      0   1921      0    458      0    231      0      6
+  Recheck              3   1412      0   1096      0    467      0    139      0     23
+  Short                0   1783    101    946     31    433     30    243      1     12
+  eolKeepOut           0   5799      0   1422      0   1300      0    213      0      3
+
+So the density cure did not change the first pass (21,370 before). The bank routes on M2 to
+M6 only, the SRAMs block M1 to M4 over 47% of the die, and its average density after the tree
+is 58%, above the 40 to 50% at which the platform's own designs route. Since every pass takes
+about 40 minutes, detailed routing now stops after three passes and the markers left stand in
+the route report and in sign-off's DRC.

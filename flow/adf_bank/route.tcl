@@ -9,5 +9,6 @@ set route_layer_adjustments {M2-M3 0.25 M4-M6 0.15}
 # Detailed-route passes
 # The first pass over the bank took 39.7 minutes on 8 threads and left 21,191 markers
 # (commit ca32b3b), and the passes after it take about as long, so the router stops after
-# two; its markers stand in the route report.
+# three (-droute_end_iter counts from the first pass, numbered 0); its markers stand in the
+# route report.
 set route_end_iteration 2

@@ -75,9 +75,9 @@ check_supplies none
 
 # Detailed route
 set route_start [clock seconds]
-# One pass: it reroutes the changed nets, and on a database that the route stage left with
+# One pass (numbered 0): it reroutes the changed nets, and on a database that the route stage left with
 # markers, a full set of passes would take as long as that stage did.
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter 1
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter 0
 puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s"
 if {![file exists $report_dir/eco_drc.rpt]} {
   error "eco: the router wrote no marker report"

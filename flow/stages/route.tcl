@@ -9,7 +9,7 @@ source flow/$level/route.tcl
 
 # Detailed route
 set route_start [clock seconds]
-# A level may stop the router after a number of passes (route_end_iteration in
+# A level may stop the router after pass route_end_iteration, counted from 0 (set in
 # flow/LEVEL/route.tcl); what is left stands in the marker report.
 set route_args {}
 if {$route_end_iteration ne ""} {
