@@ -105,7 +105,9 @@ last column gives what the covering runs have shown so far, and what has not run
      - Placed timing at SS in the trial runs. The bench latency figure, held to nine by the
        limits.
      - Placed at SS: bank WNS +57.3 ps, top +47.6 ps (trial netlist); after scan stitching
-       +60.5 and +57.6 ps. Bench latency 9 in every run.
+       +60.5 and +57.6 ps. With the merge built as a chain of column ORs (commit 113c933) and the
+       bank's registered read select (ca32b3b): bank +66.3 ps, top +60.3 ps placed, and the
+       top +20.6 ps after global route and repair. Bench latency 9 in every run.
    * - R9
      - medium (reported high)
      - The header vector and ``op_`` segment figures left out clock-to-output and setup at SS

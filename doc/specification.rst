@@ -621,6 +621,45 @@ That leaves only about 580 um2 for halos and any core margin, about 0.8 um along
 sides of each SRAM. If the floorplan needs wider halos, the outline grows at the refit and the 53%
 stays.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen. The last changes came from the first full pass: the merge became a chain of
+column ORs (the spine's global route overflowed with every slice carried to the east end) and the
+bank's configuration read registers its decoded word select (that path missed setup at SS by
+146 ps at global route). From here an RTL change needs a reason from a report, a review or a
+failing test.
+
+The outline that 53% bank utilization gives, from the placed bank of the frozen RTL
+(``scripts/utilization.tcl`` on ``build/adf_bank/4_place.odb``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Figure
+   * - Bank die, width: 2 x 1.08 um core margin, 4 x 16.72 um SRAMs, two 11.0 um side channels
+       and the 29.92 um middle column
+     - 120.96 um
+   * - Bank die, height: 84.0 um SRAMs against the north core edge, the 13.18 um south strip
+       sized for 53%, 2 x 1.08 um margin, on the 0.27 um row grid
+     - 99.36 um
+   * - Bank die area
+     - 12,018.6 um2
+   * - Core less SRAM footprints and 1.08 um halos
+     - 5,304.1 um2
+   * - Placed cells and taps
+     - 2,821.7 um2, 53.2%
+   * - Top die, width: four bank columns of 120.96 um on a 0.432 um grid, channels of 5.18 um
+       between them and to the die edge
+     - 509.76 um
+   * - Top die, height: two bank rows of 99.36 um, the 100 um spine rounded up to rows, and
+       channels of about 5.1 um to the die edge
+     - 309.15 um
+   * - Top die area
+     - 157,592.3 um2
+
 Spine tracks and edge pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -11,7 +11,7 @@
 set route_layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.1}
 
 # Detailed-route passes
-# A trial of the first pass on four threads had covered a fifth of the die after 20 minutes,
-# so the router stops after two passes (-droute_end_iter counts from the first pass,
-# numbered 0); its markers stand in the route report.
-set route_end_iteration 1
+# The first pass took 68 minutes on six threads and left 14,331 markers, and the second had
+# covered a fifth of the die after 33 minutes, so the router stops after the first pass
+# (-droute_end_iter counts passes from 0); its markers stand in the route report.
+set route_end_iteration 0
