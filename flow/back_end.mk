@@ -34,6 +34,12 @@ finish-%: route-%
 	  flow/stages/finish.tcl build/$*/6_route.odb $(call level_inputs,$*),\
 	  LEVEL=$*$(back_env_$*) $(OPENROAD) flow/stages/finish.tcl)
 
+# Layout picture of the final database (runs/ keeps a copy)
+image-%: finish-%
+	$(call stage,$*,6_final_image,build/$*/reports/6_final.png,\
+	  flow/stages/image.tcl build/$*/6_final.odb,\
+	  LEVEL=$*$(back_env_$*) STAGE=6_final $(OPENROAD_GUI) flow/stages/image.tcl)
+
 # Sign-off of each level, the bank's first, since the top's levels check reads the bank's run,
 # then the project's own physical checks (scripts/README.rst). Each exits 1 on a miss and 2
 # when it cannot run; `make -k signoff` runs them all and lists every failure.

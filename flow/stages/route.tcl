@@ -18,6 +18,12 @@ if {$route_end_iteration ne ""} {
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 {*}$route_args
 puts "route: detailed route took [expr {[clock seconds] - $route_start}] s"
 
+# The database is written straight after the router, before any report that could stop the
+# stage, and before extraction, which drops the router's patches. A figure read after the
+# router once stopped this stage after 2 h 48 min of routing and lost the result. The router
+# prints the wire length of each layer in the stage's log.
+save_stage 6_route
+
 # Antennas
 # ASAP7's technology LEF has no antenna rules, so this report stays empty on this kit.
 check_antennas -report_file $report_dir/route_antenna.rpt
@@ -36,25 +42,9 @@ foreach line [split [read $in] \n] {
 close $in
 puts "report: $markers detailed-route markers"
 
-# Signal wire length
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    incr wire_length [$wire getLength]
-  }
-}
-set wire_um [expr {$wire_length / double([$block getDbUnitsPerMicron])}]
-puts [format "report: signal wire length %.0f um" $wire_um]
-
 report_cell_counts route
 report_utilization route
 
-# The database is written before extraction, which drops the router's patches.
-save_stage 6_route
 
 # Extraction, one SPEF read for each corner
 define_process_corner -ext_model_index 0 X
@@ -69,5 +59,4 @@ report_setup route
 set out [open $report_dir/route_summary.rpt w]
 puts $out "Routing results"
 puts $out [format "  router markers     %d" $markers]
-puts $out [format "  signal wire        %.0f um" $wire_um]
 close $out
