@@ -621,14 +621,14 @@ That leaves only about 580 um2 for halos and any core margin, about 0.8 um along
 sides of each SRAM. If the floorplan needs wider halos, the outline grows at the refit and the 53%
 stays.
 
-RTL freeze and outline
-~~~~~~~~~~~~~~~~~~~~~~
+Outline at 53% utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen. The last changes came from the first full pass: the merge became a chain of
-column ORs (the spine's global route overflowed with every slice carried to the east end) and the
-bank's configuration read registers its decoded word select (that path missed setup at SS by
-146 ps at global route). From here an RTL change needs a reason from a report, a review or a
-failing test.
+RTL freeze is not declared yet: neither level has a routed database, so no sign-off run has
+shown whether the RTL must change again. The last changes came from the first full pass: the
+merge became a chain of column ORs (the spine's global route overflowed with every slice carried
+to the east end) and the bank's configuration read registers its decoded word select (that path
+missed setup at SS by 146 ps at global route).
 
 The outline that 53% bank utilization gives, from the placed bank of the frozen RTL
 (``scripts/utilization.tcl`` on ``build/adf_bank/4_place.odb``):

@@ -174,6 +174,33 @@ Hold is given at its worst corner. No run has yet been extracted.
      - 62,556 with the bank's derating
      - not run
      - 8.9%
+   * - bank, commit 78645f1, buffers behind clock gates as BUFx4 (`bank-route-density`_)
+     - adf_bank
+     - clock tree
+     - +40.5
+     - 0
+     - +9.5 at FF
+     - not run
+     - not run
+     - 57.7%
+   * - bank, commit ca32b3b, read word select registered (`bank-route-density`_)
+     - adf_bank
+     - global route, three router passes (database lost)
+     - -55.8
+     - -225.9
+     - -29.9 at FF
+     - 0
+     - 6,473 router markers
+     - 62.9% after repair
+   * - top, merge as column chain, commit cf4d820 (`top-merge-chain`_)
+     - yreka_adf
+     - global route, one router pass (stopped in the second)
+     - +20.6
+     - 0
+     - -1.6 at FF
+     - 0
+     - 14,331 router markers after the first pass
+     - 8.3% after the tree
 
 .. _bank-place-bank-id: bank-place-bank-id.rst
 .. _bank-clock-and-trial-route: bank-clock-and-trial-route.rst
@@ -182,3 +209,4 @@ Hold is given at its worst corner. No run has yet been extracted.
 .. _bank-route-density: bank-route-density.rst
 .. _top-scan-ports: top-scan-ports.rst
 .. _top-clock-tree: top-clock-tree.rst
+.. _top-merge-chain: top-merge-chain.rst

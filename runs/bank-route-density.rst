@@ -144,3 +144,44 @@ M6 only, the SRAMs block M1 to M4 over 47% of the die, and its average density a
 is 58%, above the 40 to 50% at which the platform's own designs route. Since every pass takes
 about 40 minutes, detailed routing now stops after three passes and the markers left stand in
 the route report and in sign-off's DRC.
+
+Three passes, and where the markers are
+---------------------------------------
+
+The route stage of commit f549814 (the global route of ca32b3b, three router passes, 8 threads)
+ran the router for 2 h 48 min:
+
+::
+
+  pass 0   39.7 min   21,191 markers
+  pass 1   63.5 min    7,207 markers
+  pass 2   65.3 min    6,473 markers (route: detailed route took 10286 s)
+
+The stage then stopped on a wire-length figure read after the router (an unwrapped 64-bit
+value) before it wrote its database, so this route was lost; the stage now writes the database
+straight after the router. The router's marker report survived. Its 6,473 markers by type:
+2,952 end-of-line keep-out, 1,373 metal spacing, 993 shorts, 681 end-of-line spacing, 317 cut
+spacing, 117 recheck, 39 cut shorts, 1 corner spacing. By 10 um bin (x to the right from 0,
+y from the top row at 90 um down to 0):
+
+::
+
+     0    0    4    0   11   59   20   13    0    0    0    0    0  y90
+     0    6   29    0   88  365  291   98    0   49    0    0    0  y80
+     0    1   23    0    5  112   40   45    0    2    0    0    0  y70
+     0    0   60    0  111  668  769  156    0   31    0    0    0  y60
+     0    0   30    0    3   34   64   13    1   19    4    0    0  y50
+     0    6  136    0    1   12   14   12    0  103   29    0    0  y40
+     0   12   51    0    8   23   13    6    0   58    7    0    0  y30
+     0    4  125    0   37  153  150   16    0   74   21    0    0  y20
+     7   29  180   41  143  112  174  103   39  157   70   15    0  y10
+    42   93  148   92  146   15   50  108  154  139   68   53    0  y0
+
+A third of them sit in four bins of the middle column, x 50 to 70 um at y 60 to 70 and 80 to
+90 um: the configuration rows, which were also the densest bins after the tree (79% and 75%).
+The south strip and the side channel between SRAMs 0 and 1 hold most of the rest. The global
+route's repair also added about 3,000 cells to the tree's 20,159, mostly hold buffers (23,226
+cells, utilization 62.9% on ``6_global.odb``). Next: spread the configuration registers and
+their clock gates (placement padding on them, or a lower density where they sit), and find
+why repair at global route needs so many hold buffers (leaf nets whose delay rose on their
+global routes).

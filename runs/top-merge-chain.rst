@@ -36,3 +36,25 @@ Route stage of the top on that setting (clock stage on the bank's clock-stage vi
   report: setup WNS 9.4 ps, TNS 0.0 ps after global_route_repair_2
   report: global_route SS setup WNS 9.4 TNS 0.0, hold WNS 27.4 TNS 0.0 ps
   report: global_route FF setup WNS 160.3 TNS 0.0, hold WNS 8.9 TNS 0.0 ps
+
+Route stage of the top (this round)
+-----------------------------------
+
+On the bank's clock-stage views of commit ca32b3b, the top's route stage (commit cf4d820, 6
+threads) read after global route and two rounds of repair:
+
+::
+
+  report: setup WNS -33.0 ps, TNS -87.4 ps after global_route
+  report: setup WNS 9.8 ps, TNS 0.0 ps after global_route_repair_1
+  report: setup WNS 20.6 ps, TNS 0.0 ps after global_route_repair_2
+    SS  setup +20.6 ps, TNS 0, hold +25.4 ps
+    FF  setup +165.3 ps, TNS 0, hold -1.6 ps, TNS -1.6 ps
+
+The routing stage was then split in two (global route saved as ``6_global.odb``, detailed route
+from it), and this global route was kept for the new stage, since its commands had not changed.
+The router's first pass took 68 minutes on six threads and left 14,331 markers (M4 shorts 1,322
+and spacing 1,233, M2 end-of-line keep-out 2,233); the second pass had covered a fifth of the die
+after 33 minutes and was stopped. A one-pass run on seven threads was stopped at 70% when the
+route stage's wire-length fault came to light (see ``bank-route-density``), since it would have
+stopped the same way. No routed top database exists yet.
