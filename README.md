@@ -31,9 +31,9 @@ Each figure names the run and commit that made it. Run records are in `runs/`.
 | Port registers against their mean arrival | within 30 ps | top trial: -15.1 to +20.0 ps at SS, -10.7 to +17.3 ps at FF (e669a7e); not measured on this tree | `runs/top-clock-tree.rst` |
 | Match result to operand bus | at most 9 cycles | 9 cycles in every bench run | `signoff run --only bench`, ca32b3b |
 | Throughput | one lookup set, 1,024 bits, per cycle | 1.0 set and 1,024 bits per cycle | bench run `workload`, ca32b3b |
-| Coverage | 90% of lines and branches | pass at both levels | `make ci`, clean clone of f549814 |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels | `make ci`, clean clone of f549814 |
-| Gate-level runs | every run on both netlists | synthesized netlists passed at 6c588f8; not rerun on this RTL; final netlists not built | `signoff run --only gatesim` |
+| Coverage | 90% of lines and branches | pass at both levels | `make ci`, clean clone of 18580b2 |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels | `make ci`, clean clone of 18580b2 |
+| Gate-level runs | every run on both netlists | synthesized netlists of both levels: all 12 runs pass from three random starts and all ones (the top's run read the bank's clock-stage views); final netlists not built, so that item fails | `signoff run --only gatesim`, 18580b2 |
 | Scan | every flop on a chain of at most 1,000, one clock a chain | bank 4 chains of 818 (ca32b3b); chain check in CI; shift simulation on final netlists not run | `make scan-chains-LEVEL`, `scripts/scan_shift.py` |
 | Reset | no control output unknown after reset | passes on the RTL, from all-X | `scripts/reset_xcheck.sh`; in CI |
 | SLVT share | at most 32% of cells | bank 4.2% after the tree, 3.7% after global-route repair; top 4.9% after the tree | stage reports, ca32b3b |
