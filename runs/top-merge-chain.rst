@@ -15,7 +15,7 @@ Functional checks on the new RTL (``make ci-function-yreka_adf``, commit 113c933
 design, bench (16 runs), coverage and mutants pass.
 
 Trial global routes of the placed top, three threads, 4 extra rounds at most, overflow allowed
-(``flow/yreka_adf/route.tcl`` records the choice):
+(``flow/yreka_adf/global_route.tcl`` records the choice):
 
 ::
 

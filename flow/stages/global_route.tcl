@@ -7,8 +7,8 @@ open_stage 5_clock [list $setup_corner $hold_corner]
 set block [ord::get_db_block]
 
 # Global route
-# Each level derates its layers for global routing in flow/LEVEL/route.tcl.
-source flow/$level/route.tcl
+# Each level derates its layers for global routing in flow/LEVEL/global_route.tcl.
+source flow/$level/global_route.tcl
 foreach {layers adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }

@@ -1,0 +1,7 @@
+# Bank global-route settings (read by the global-route stage)
+
+# Global-route derating
+# With 0.25 on every layer the first pass overflowed and took 30 extra rounds (7 minutes)
+# to clear, while M4 to M6 stayed at 28 to 38% of their capacity and M3 reached 62%. The
+# upper layers are therefore derated less, which moves the long wires up there.
+set route_layer_adjustments {M2-M3 0.25 M4-M6 0.15}
