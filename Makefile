@@ -21,8 +21,9 @@ blackboxes_yreka_adf := adf_bank
 
 # Inputs shared by every OpenROAD stage of a level, the top's including the bank's views.
 # The top is placed with the placed bank's views, which have the routed bank's outline and
-# pins, so that it can start while the bank routes. Its tree and routing read the routed
-# bank's views. The floorplan and power stages also read the level's own script.
+# pins, so that it can start while the bank routes. Its tree and routing read the views of the
+# bank's clock stage; sign-off and flat timing read the routed bank's. The floorplan and power
+# stages also read the level's own script.
 flow_lib := $(wildcard flow/lib/*.tcl)
 bank_views = build/adf_bank/$(1)/adf_bank.lef \
   $(foreach corner,$(CORNERS),build/adf_bank/$(1)/adf_bank_$(corner).lib)

@@ -10,7 +10,7 @@ clock-%: place-%
 
 groute-%: clock-%
 	$(call stage,$*,6_global,build/$*/6_global.odb,\
-	  flow/stages/global_route.tcl flow/stages/slack_report.tcl flow/$*/global_route.tcl build/$*/5_clock.odb $(call level_inputs,$*),\
+	  flow/stages/global_route.tcl flow/stages/clock_balance.tcl flow/stages/slack_report.tcl flow/$*/global_route.tcl build/$*/5_clock.odb $(call level_inputs,$*),\
 	  LEVEL=$*$(back_env_$*) $(OPENROAD) flow/stages/global_route.tcl)
 
 route-%: groute-%

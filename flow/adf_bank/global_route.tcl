@@ -5,3 +5,10 @@
 # to clear, while M4 to M6 stayed at 28 to 38% of their capacity and M3 reached 62%. The
 # upper layers are therefore derated less, which moves the long wires up there.
 set route_layer_adjustments {M2-M3 0.25 M4-M6 0.15}
+
+# Clock nets split on the global route
+# Three branch nets of the tree cross an SRAM, and their global routes took 51 to 74 ps from
+# driver to far load at SS against 10 to 17 on the placement estimate
+# (runs/bank-clock-skew-at-global-route.rst). Clock nets slower than this get a buffer at
+# their far loads.
+set clock_split_threshold 25.0

@@ -19,6 +19,32 @@ utl::teeFileEnd
 estimate_parasitics -global_routing
 report_setup global_route
 
+# Clock nets split on the global route
+# A level that sets clock_split_threshold (ps) in flow/LEVEL/global_route.tcl gets a buffer
+# on each clock net whose wire to a load is slower than that (flow/stages/clock_balance.tcl),
+# in two rounds, since a split net's new route can be slow in turn.
+if {[info exists clock_split_threshold]} {
+  source flow/stages/clock_balance.tcl
+  # The resizer legalizes each buffer it inserts, with the detailed placer's state: this
+  # (legal already) placement pass sets that up.
+  detailed_placement
+  set out [open $report_dir/clock_split.rpt w]
+  puts $out "Clock nets split on the global route, threshold $clock_split_threshold ps at $setup_corner"
+  foreach round {1 2} {
+    puts $out [format "before round %d: clock at registers %.1f, mean %.1f, latest %.1f ps" \
+      $round {*}[clock_split_spread]]
+    global_route -start_incremental
+    set added [clock_split_round $round $clock_split_threshold $out]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  puts $out [format "after: clock at registers %.1f, mean %.1f, latest %.1f ps" \
+    {*}[clock_split_spread]]
+  close $out
+  report_setup global_route_clock_split
+}
+
 # Repair on global-route parasitics
 # Legalizing the repair cells and rerouting their nets moved slack by up to 25 ps, so a
 # second round repairs what the first one left.
