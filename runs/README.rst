@@ -202,6 +202,16 @@ Hold is given at its worst corner. No run has yet been extracted.
      - 14,331 router markers after the first pass
      - 8.3% after the tree
 
+   * - bank, commit 0aea5c4, clock nets split on the global route (`bank-clock-skew-at-global-route`_)
+     - adf_bank
+     - global route
+     - +21.3
+     - 0
+     - +5.9 at FF
+     - 0
+     - not run
+     - 3,434 hold cells (4,823 before)
+
 .. _bank-place-bank-id: bank-place-bank-id.rst
 .. _bank-clock-and-trial-route: bank-clock-and-trial-route.rst
 .. _top-global-route-config-answers: top-global-route-config-answers.rst
@@ -210,3 +220,4 @@ Hold is given at its worst corner. No run has yet been extracted.
 .. _top-scan-ports: top-scan-ports.rst
 .. _top-clock-tree: top-clock-tree.rst
 .. _top-merge-chain: top-merge-chain.rst
+.. _bank-clock-skew-at-global-route: bank-clock-skew-at-global-route.rst

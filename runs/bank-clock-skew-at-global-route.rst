@@ -53,7 +53,52 @@ to half, the skew that appears at global route (FF hold skew -78.8 ps at the clo
 -143.3 ps on the route, ``report_clock_skew``) is repaired with data-path delay, and those
 cells crowd the rows where the late and early branches meet.
 
-Not tried yet: a bank tree whose SRAM crossings are single point-to-point nets at its top
-(one tap buffer per channel, as the top level builds its trunk), or clock-stage repair on a
-global route of the clock nets, either of which would have to be judged at global route by the
-hold-cell count and the densest bins.
+The cure tried first
+--------------------
+
+The global-route stage now splits every clock net whose routed wire to a load is slower than
+25 ps at SS: a buffer of the driver's size goes to the centre of the loads beyond half the worst
+wire delay and drives them, so that the SRAM crossing becomes one point-to-point wire
+(``flow/stages/clock_balance.tcl``). On the same clock-stage database (commit 0aea5c4,
+``make groute-adf_bank``, 8 threads; a 4-thread trial in a scratch tree gave the same figures),
+five nets were split, and a byte-lane net with one far load was left
+(``reports/clock_split.rpt``):
+
+::
+
+  clknet_2_3__leaf_core_clk        42.2 ps   BUFx24 drives 3 at 95.5, 85.5 um
+  clknet_3_7__leaf_core_clk_regs   48.1 ps   BUFx24 drives 9 at 98.2, 74.5 um
+  clknet_3_2__leaf_core_clk_regs   89.5 ps   BUFx24 drives 9 at 23.6, 75.0 um
+  clknet_1_1__leaf_..._byte_clk    73.2 ps   BUFx4 drives 2 at 94.3, 64.9 um
+  clknet_2_0__leaf_core_clk        35.5 ps   BUFx24 drives 4 at 25.3, 67.9 um
+
+  clock at registers, SS    before: 286.1 to 431.5 ps, mean 327.9
+                            after:  286.1 to 359.8 ps, mean 320.6
+
+and the two repair rounds that follow ended far better than without the split:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, bank
+     - SS setup WNS
+     - SS hold
+     - FF hold WNS (TNS)
+     - hold cells
+     - of them in the configuration rows
+   * - ca32b3b, no split
+     - -55.8 ps
+     - -4.3 ps
+     - -29.9 ps (-444.1)
+     - 4,823
+     - 763
+   * - 0aea5c4, five clock nets split
+     - +21.3 ps
+     - +29.3 ps
+     - +5.9 ps (0)
+     - 3,434
+     - 583
+
+FF hold ends 4 ps under the stage's 10 ps margin but with no negative endpoint. Not tried:
+a bank tree whose SRAM crossings are point-to-point at its top by construction (one tap per
+channel, as the top builds its trunk), which would let the clock stage see the same skew.
