@@ -201,7 +201,6 @@ Hold is given at its worst corner. No run has yet been extracted.
      - 0
      - 14,331 router markers after the first pass
      - 8.3% after the tree
-
    * - bank, commit 0aea5c4, clock nets split on the global route (`bank-clock-skew-at-global-route`_)
      - adf_bank
      - global route
