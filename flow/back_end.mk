@@ -66,11 +66,14 @@ stage-slack-%: route-%
 flat-timing: finish-yreka_adf
 	tclsh scripts/flat_timing.tcl
 
-signoff-adf_bank: finish-adf_bank
-	signoff run signoff/adf_bank.toml -j $(SIGNOFF_JOBS)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
+SIGNOFF_FLAGS ?=
 
-signoff-yreka_adf: finish-yreka_adf signoff-adf_bank bumps-yreka_adf
-	signoff run signoff/yreka_adf.toml -j $(SIGNOFF_JOBS)
+signoff-adf_bank: finish-adf_bank
+	signoff run signoff/adf_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-yreka_adf: finish-yreka_adf abstract-adf_bank signoff-adf_bank bumps-yreka_adf
+	signoff run signoff/yreka_adf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The top's supply feed points, written by its power stage, as a sign-off include
 .PHONY: bumps-yreka_adf
