@@ -185,3 +185,33 @@ cells, utilization 62.9% on ``6_global.odb``). Next: spread the configuration re
 their clock gates (placement padding on them, or a lower density where they sit), and find
 why repair at global route needs so many hold buffers (leaf nets whose delay rose on their
 global routes).
+
+Two passes on the split clock (commit 0aea5c4)
+----------------------------------------------
+
+With the clock nets split at global route (``runs/bank-clock-skew-at-global-route.rst``), the
+global route kept 3,434 hold cells instead of 4,823 and ended at SS setup +21.3 ps and FF hold
++5.9 ps. The route stage (``make route-adf_bank``, 8 threads, two router passes) took 91.7
+minutes of routing and kept its database:
+
+::
+
+  pass 0   33.9 min   18,487 markers
+  pass 1   54.8 min    5,829 markers (route: detailed route took 5499 s)
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+  CutSpcTbl            0      0      0      0    134      0     92      0     10      0
+  EOL                  0    332      0    154      0    107      0     30      0      3
+  Metal Spacing        1    156      0    946      0    168      0     45      0      5
+  Recheck              2     76      0     62      0      9      0      1      0      0
+  Short                0    345     22    325      3    128      1     29      1      2
+  eolKeepOut           0   1524      0    491      0    490      0    126      0      9
+
+  report: 21860 cells, 3.9% SLVT (cap 32.0%)
+  report: cell area 3226.4 um2, utilization 61.1%
+  report: route SS setup WNS 20.9 TNS 0.0, hold WNS 29.7 TNS 0.0 ps
+  report: route FF setup WNS 108.1 TNS 0.0, hold WNS -3.5 TNS -3.5 ps
+
+Two passes now leave fewer markers than three did before (6,473). They still gather in the
+configuration rows: 1,842 of the 5,829 lie in the five 10 um bins at x 50 to 70 um, y 60 to 70
+and 80 to 90 um. Spreading those registers and their clock gates is the next change.
