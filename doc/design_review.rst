@@ -25,7 +25,8 @@ last column gives what the covering runs have shown so far, and what has not run
      - Every clock gate's enable includes its domain's reset.
      - Bench run r1: a core reset alone in mid-traffic with tables enabled, then a hit on each
        formerly enabled table gives no bytes and ``op_error``. Four-state reset simulation.
-     - r1 passes on the RTL. Four-state reset simulation not yet run.
+     - r1 passes on the RTL. The four-state reset simulation (``scripts/reset_xcheck.sh``, in
+       CI) passes on the RTL from all-X: no control output is unknown after reset.
    * - R2
      - high
      - A configuration reset alone drops the request while the core side still holds a queued row

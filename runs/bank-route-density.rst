@@ -213,5 +213,5 @@ minutes of routing and kept its database:
   report: route FF setup WNS 108.1 TNS 0.0, hold WNS -3.5 TNS -3.5 ps
 
 Two passes now leave fewer markers than three did before (6,473). They still gather in the
-configuration rows: 1,842 of the 5,829 lie in the five 10 um bins at x 50 to 70 um, y 60 to 70
-and 80 to 90 um. Spreading those registers and their clock gates is the next change.
+configuration rows: 1,842 of the 5,829 lie in five 10 um bins, x 50 to 80 um at y 60 to 70 um
+and x 50 to 70 um at y 80 to 90 um. Spreading those registers and their clock gates is the next change.
