@@ -61,7 +61,9 @@ last column gives what the covering runs have shown so far, and what has not run
        synthesized netlist (176 wrapper gates). The scan shift simulation passes on both placed
        netlists, every chain with the length and inversion that the trace gives (bank 75 s, top
        with its banks 274 s), and CI runs the chain check and the shift simulation on the bank
-       as its CI placement stitches it. Final netlists not yet simulated.
+       as its CI placement stitches it. On the bank's final netlist the shift simulation passes,
+       four chains of 818 (``make scan-shift-adf_bank``, flow of 0aea5c4). The top's final
+       netlists were being simulated when this table was written.
    * - R5
      - medium
      - The kit's SRAM model ORs each write into the old row. A row written as all ones and
@@ -71,8 +73,9 @@ last column gives what the covering runs have shown so far, and what has not run
        simulated. Read data is chosen by a registered SRAM index and never ORed.
      - Bench run r5: a row rewritten with fewer ones, then a lookup and a read-back. Gate-level
        runs in sign-off.
-     - r5 passes on the RTL and on the synthesized netlists of both levels. Final netlists not
-       built yet.
+     - r5 passes on the RTL and on the synthesized netlists of both levels, and on the final
+       netlists: the bank's sign-off run (3f8fb5d) and a whole run of the top stopped after its
+       gate-level item had passed (24 of 24 at each level).
    * - R6
      - medium
      - Decoding the format in stage 5 and carrying 1,088 one-hot selects through stages 5 and 6
@@ -108,7 +111,10 @@ last column gives what the covering runs have shown so far, and what has not run
      - Placed at SS: bank WNS +57.3 ps, top +47.6 ps (trial netlist); after scan stitching
        +60.5 and +57.6 ps. With the merge built as a chain of column ORs (commit 113c933) and the
        bank's registered read select (ca32b3b): bank +66.3 ps, top +60.3 ps placed, and the
-       top +20.6 ps after global route and repair. Bench latency 9 in every run.
+       top +20.6 ps after global route and repair. Routed and extracted, the bank's sign-off
+       run passes every slack item at SS, TT and FF in both modes (3f8fb5d); the top, extracted
+       on the bank's clock-stage views, misses SS setup by 36.0 ps on bank 0's ``xb_data`` into
+       the merge (6 endpoints, route stage report). Bench latency 9 in every run.
    * - R9
      - medium (reported high)
      - The header vector and ``op_`` segment figures left out clock-to-output and setup at SS
@@ -122,15 +128,15 @@ last column gives what the covering runs have shown so far, and what has not run
      - Placed port paths meet at SS with ideal clocks. The top's clock stage puts the port
        registers of each edge on taps of their own: on a trial copy of the placed top they sat
        15.1 ps before to 20.0 ps after their mean at SS, and 10.7 ps before to 17.3 ps after
-       at FF. Sign-off clock checks not yet run.
+       at FF. The top's sign-off clock check was running when this table was written.
    * - R10
      - low
      - Two 98 um bank rows, a 100 um spine and two edge channels give 304 to 308 um, not the 300 um
        first stated.
      - The die is stated as about 510 x 305 um (1.67:1).
      - Floorplan script and the die area at RTL freeze.
-     - Floorplan script: die 509.76 x 309.15 um (1.65:1). Die area joins the limits at RTL
-       freeze.
+     - Floorplan script: die 509.76 x 309.15 um (1.65:1), 157,592.3 um2 at RTL freeze, which
+       is declared in the specification (Outline at 53% utilization) with the derivation.
 
 Second reading
 --------------
@@ -170,4 +176,5 @@ now in Yreka-ADF interface, Ordering.
    * - The top's IR-drop analysis must count each bank at its own power and not at a default.
      - Sign-off IR check of the top, which takes each bank's power from the bank's own sign-off
        run on the top's workload.
-     - Nothing to test in the testbench. Not run yet, because neither level is routed.
+     - Nothing to test in the testbench. The bank's own ir check passes on its routed layout
+       (3f8fb5d); the top's was running when this table was written.

@@ -624,11 +624,14 @@ stays.
 Outline at 53% utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-RTL freeze is not declared yet: neither level has a routed database, so no sign-off run has
-shown whether the RTL must change again. The last changes came from the first full pass: the
-merge became a chain of column ORs (the spine's global route overflowed with every slice carried
-to the east end) and the bank's configuration read registers its decoded word select (that path
-missed setup at SS by 146 ps at global route).
+RTL freeze is declared. Both levels have been through the flow to GDS, and the bank through a
+whole sign-off run. Its failures are in the layout (router markers, the DRC, LVS and slew misses
+among them) and in a few clock pins' slew, and none calls for a change of the RTL; the top's
+logic proofs, crossings and gate-level runs pass on its final netlist. The last RTL changes
+came from the first full pass: the merge became a chain of column ORs (the spine's global route
+overflowed with every slice carried to the east end) and the bank's configuration read
+registers its decoded word select (that path missed setup at SS by 146 ps at global route).
+From now on an RTL change needs a reason from a report, a review or a failing test.
 
 The outline that 53% bank utilization gives, from the placed bank of the frozen RTL
 (``scripts/utilization.tcl`` on ``build/adf_bank/4_place.odb``):

@@ -4,7 +4,12 @@ Runs
 Each row is a run of the flow that decided something. Slack is at SS (0.63 V, 100 C) with
 5% OCV and 27 ps of setup uncertainty, against ideal clocks, in ps. Placement and clock-tree
 figures use placement wire estimates, and global-route figures the global route's parasitics.
-Hold is given at its worst corner. No run has yet been extracted.
+Hold is given at its worst corner. The routed rows give the route stage's extracted figures.
+
+The top's global and detailed routes were made before commit 4cc0a93 moved its layer derating
+from ``flow/yreka_adf/route.tcl`` into ``flow/yreka_adf/global_route.tcl``, without changing a
+setting. Their stamps were renewed by hand for the new inputs instead of routing again for 90
+minutes; a clean build routes the top again with the same settings.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +215,24 @@ Hold is given at its worst corner. No run has yet been extracted.
      - 0
      - not run
      - 3,434 hold cells (4,823 before)
+   * - bank, flow of 0aea5c4, two router passes, finish, sign-off at 3f8fb5d (`bank-route-density`_, `bank-signoff`_)
+     - adf_bank
+     - GDS, whole sign-off run (SIGNOFF FAIL)
+     - +20.9 (all sign-off slack items pass)
+     - 0
+     - -3.5 at FF in the route stage; sign-off hold passes
+     - 0
+     - 5,829 router markers; drc fails 10 of 13 rule groups, lvs 303 shorts
+     - 61.1% after routing
+   * - top, global route of cf4d820, one router pass (route stage of ade57c3), finish at 3f8fb5d
+     - yreka_adf
+     - GDS on the bank's clock-stage views; sign-off running
+     - -36.0 extracted
+     - -78.6
+     - -17.6 at FF
+     - 0
+     - 14,331 router markers
+     - 8.4%
 
 .. _bank-place-bank-id: bank-place-bank-id.rst
 .. _bank-clock-and-trial-route: bank-clock-and-trial-route.rst
@@ -220,3 +243,4 @@ Hold is given at its worst corner. No run has yet been extracted.
 .. _top-clock-tree: top-clock-tree.rst
 .. _top-merge-chain: top-merge-chain.rst
 .. _bank-clock-skew-at-global-route: bank-clock-skew-at-global-route.rst
+.. _bank-signoff: bank-signoff.rst

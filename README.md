@@ -9,13 +9,17 @@ array. The 1,280-bit header vector passes beside it through two flop stages. It 
 top (`yreka_adf`). Tables are written over AXI4-Lite on a 550 MHz clock, in idle slots, so
 lookups never stall.
 
-![Placed top level: eight banks around the spine, spine cells shown by placement density](runs/yreka_adf_place.png)
+![Routed top level: eight banks around the spine, the spine shown by routing density](runs/yreka_adf_final.png)
 
-The design is **not signed off**. Both levels are synthesized, placed, clock-tree built and
-globally routed at 909 ps, with scan chains stitched and gated. Detailed routing has run at
-both levels but no routed database has been kept yet (see below), so there is no GDS and no
-full sign-off run. Figures below are from commit ca32b3b (RTL and bank flow) and cf4d820 (top
-route stage) unless a row says otherwise.
+The design is **not signed off**. Both levels now go from RTL to GDS: the bank is routed
+(two router passes, 5,829 markers left) and has had a whole `signoff run` (SIGNOFF FAIL, every
+failure listed in `signoff/pending`); the top is routed on the bank's clock-stage views (one
+router pass, 14,331 markers left) and its whole `signoff run` was still running when these
+figures were written. The bank's global route, route and finish ran on the flow of commit
+0aea5c4 (unchanged through 3f8fb5d), and its sign-off run and the top's finish at 3f8fb5d. The
+top's global route is from cf4d820 and its detailed route from ade57c3; both were kept across a
+later change that only moved its route settings between files (their stamps were renewed, see
+`runs/README.rst`).
 
 ## Targets and results
 
@@ -23,58 +27,64 @@ Each figure names the run and commit that made it. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps (1.1 GHz), SS 0.63 V 100 C | synthesized, placed, clock-tree built and globally routed at 909 ps | `make groute-LEVEL` |
+| Core clock | 909 ps (1.1 GHz), SS 0.63 V 100 C | bank: all 36 slack items of `signoff run` pass at SS, TT and FF in both modes (extracted); top: not yet judged on the routed bank's views | `signoff run signoff/adf_bank.toml`, 3f8fb5d |
 | Placed setup at SS | within about 5% of the period | bank +66.3 ps, top +60.3 ps, TNS 0 | `make place-LEVEL`, ca32b3b |
-| Setup and hold after the tree | met, 10 ps hold margin | bank SS setup +49.0, FF hold +10.0 ps, skew 43.9 ps at FF; top +39.8 and +10.0 ps, skew 32.4 ps at FF (on the bank's clock-stage views) | `make clock-LEVEL`, ca32b3b |
-| Setup and hold at global route | met | bank after two repair rounds: SS setup -55.8 ps, FF hold -29.9 ps; top: SS setup +20.6 ps, FF hold -1.6 ps; no overflow at either level | `make groute-LEVEL`, `runs/bank-route-density.rst`, `runs/top-merge-chain.rst` |
-| Detailed routing | no marker | bank: three passes in 2 h 48 min on 8 threads, 21,191 then 7,207 then 6,473 markers, a third of them in the configuration rows; the database was lost to a fault in the stage script, since fixed. Top: first pass 68 min on 6 threads, 14,331 markers | `make route-LEVEL`, `runs/bank-route-density.rst`, `runs/top-merge-chain.rst` |
-| Port registers against their mean arrival | within 30 ps | top trial: -15.1 to +20.0 ps at SS, -10.7 to +17.3 ps at FF (e669a7e); not measured on this tree | `runs/top-clock-tree.rst` |
-| Match result to operand bus | at most 9 cycles | 9 cycles in every bench run | `signoff run --only bench`, ca32b3b |
-| Throughput | one lookup set, 1,024 bits, per cycle | 1.0 set and 1,024 bits per cycle | bench run `workload`, ca32b3b |
-| Coverage | 90% of lines and branches | pass at both levels | `make ci`, clean clone of 18580b2 |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels | `make ci`, clean clone of 18580b2 |
-| Gate-level runs | every run on both netlists | synthesized netlists of both levels: all 12 runs pass from three random starts and all ones (the top's run read the bank's clock-stage views); final netlists not built, so that item fails | `signoff run --only gatesim`, 18580b2 |
-| Scan | every flop on a chain of at most 1,000, one clock a chain | bank 4 chains of 818 (ca32b3b); chain check in CI; shift simulation on final netlists not run | `make scan-chains-LEVEL`, `scripts/scan_shift.py` |
+| Setup and hold after the tree | met, 10 ps hold margin | bank SS setup +49.0, FF hold +10.0 ps, skew 43.9 ps at FF; top +39.8 and +10.0 ps, skew 32.4 ps at FF | `make clock-LEVEL`, ca32b3b |
+| Setup and hold at global route | met | bank with its SRAM-crossing clock nets split: SS setup +21.3 ps, SS hold +29.3, FF hold +5.9 ps, TNS 0 (before the split -55.8 and -29.9 ps); top SS setup +20.6, FF hold -1.6 ps; no overflow | `make groute-LEVEL`, 0aea5c4 and cf4d820; `runs/bank-clock-skew-at-global-route.rst` |
+| Extracted setup and hold (route stage) | met | bank SS setup +20.9, SS hold +29.7, FF setup +108.1, FF hold -3.5 ps (one endpoint); top on the bank's clock-stage views SS setup -36.0 ps (6 endpoints), FF hold -17.6 ps (58 endpoints, TNS -531.7) | route stage reports, 0aea5c4 and cf4d820 |
+| Detailed routing | no marker | bank: two passes, 91.7 min on 8 threads, 18,487 then 5,829 markers, a third of them in the configuration rows; top: one pass, 72 min on 7 threads, 14,331 markers, most in the west end of the spine | `make route-LEVEL`, `runs/bank-route-density.rst` |
+| DRC and LVS | clean | bank: drc fails 10 of 13 rule groups on the windows the deck ran (M4, M5, M6 spacing, V3 to V5), lvs finds 303 shorts (VDD to VSS among them), all at router markers; top: not yet run | `signoff run`, 3f8fb5d |
+| Static IR drop | 0.7% in a bank, 1.8% top | bank: ir passes; top: not yet judged on this layout | `signoff run`, 3f8fb5d |
+| Port registers against their mean arrival | within 30 ps | top trial: -15.1 to +20.0 ps at SS, -10.7 to +17.3 ps at FF (e669a7e); sign-off's clocks check of the top not yet in | `runs/top-clock-tree.rst` |
+| Match result to operand bus | at most 9 cycles | 9 cycles in every bench run | `signoff run`, 3f8fb5d |
+| Throughput | one lookup set, 1,024 bits, per cycle | 1.0 set and 1,024 bits per cycle | `signoff run`, 3f8fb5d |
+| Coverage | 90% of lines and branches | pass at both levels | `signoff run`, 3f8fb5d; in CI |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels | CI on a clean clone of a310de2 |
+| Gate-level runs | every run on both netlists | bank: 24 of 24 on the synthesized and final netlists; top: 24 of 24 (both netlists, in the whole run stopped for the configuration fix) | `signoff run`, 3f8fb5d |
+| Logic proofs of the final netlists | equal to synthesis and RTL | bank: equiv, rtl, structure, crossings pass; top: pass with the corrected configuration (`signoff run --only structure,equiv,rtl,crossings`, 102c184) | `signoff run` |
+| Scan | every flop on a chain of at most 1,000, one clock a chain | bank: shift simulation passes on the final netlist, 4 chains of 818; top: shift simulation on the final netlists not yet in | `make scan-shift-adf_bank` |
 | Reset | no control output unknown after reset | passes on the RTL, from all-X | `scripts/reset_xcheck.sh`; in CI |
-| SLVT share | at most 32% of cells | bank 4.2% after the tree, 3.7% after global-route repair; top 4.9% after the tree | stage reports, ca32b3b |
-| Bank utilization | 53% | 53.2% of the core less SRAMs and halos at placement; 58.3% after the tree, 62.9% after global-route repair | `make utilization-adf_bank`, stage reports, ca32b3b |
+| SLVT share | at most 32% of cells | bank 3.9% of 21,860 cells, top 5.0% of 34,231 (final databases) | `make slvt-LEVEL` |
+| Bank utilization | 53% | 53.2% of the core less SRAMs and halos at placement; 61.1% after routing | `make utilization-adf_bank`, route stage report |
 | Channels | at most 12 um | top 5.18 um; bank side channels 11.0 um | `scripts/check_floorplan.tcl`, `make utilization-adf_bank` |
-| Static IR drop | 0.7% in a bank, 1.8% top | not yet analysed (no final layout) | |
-| Estimates against extraction | 5% capacitance, 10% delay | not yet measured (no extraction) | |
-| Stage-to-stage slack | no endpoint worse by over 15 ps | bank: 27 endpoints miss (1 place to clock, 26 clock to global route, worst -55.8 ps after +296.7); top: 10 (5 and 5) | `make stage-slack-LEVEL` (views through global route), listed in `signoff/pending` |
-| Sign-off | SIGNOFF PASS at both levels | not run (no final layout) | |
+| Estimates against extraction | 5% capacitance, 10% delay | bank: wire capacitance under-estimated by 7 to 14% on M3 to M6 (M2 -1.4%); 65.5% of the 1,512 nets over 50 um within 10% of their delay on the global-route estimate, 38.0% on the placement estimate; top: 61.1% and 66.8%, M2 to M6 off by more than 5% | `make correlation-LEVEL` |
+| Stage-to-stage slack | no endpoint worse by over 15 ps | bank: 2 endpoints (1 place to clock, 1 clock to global route), none from global route to extraction; top: 18 (5, 5 and 8) | `make stage-slack-LEVEL` |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF FAIL, failures in `signoff/pending`; top: run in progress | `signoff run`, 3f8fb5d and 102c184 |
 
-Cell counts (ca32b3b): a placed bank has 17,527 cells (3,272 scan flops, 176 clock gates) plus
-2,235 taps and four SRAMs, 20,159 after its tree (1,937 hold buffers) and 23,226 after repair at
-global route; the placed top has 29,538 cells and 33,444 after its tree.
+Cell counts: a placed bank has 17,527 cells (3,272 scan flops, 176 clock gates) plus 2,235
+taps and four SRAMs (ca32b3b), 20,159 after its tree and 21,860 routed (0aea5c4), 3,434 of them
+hold cells; the top's own logic is 29,538 cells placed, 33,444 after its tree and 34,231 routed.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the reference model and the
 self-checking testbench, with coverage and mutants in CI; the full RTL at both levels; the
-constraints of both modes; the flow through global routing at both levels, with scan chains
-stitched by location, regrouped by clock net and gated by `scan_en`, the buffers behind clock
-gates reduced to BUFx4, and the merge built as a chain of column ORs so that the top's spine
-routes without overflow; the project's reset, scan chain and scan shift checks, in CI.
+constraints of both modes; the flow from RTL to GDS at both levels, with scan chains stitched
+by location, regrouped by clock net and gated by `scan_en`, the buffers behind clock gates
+reduced to BUFx4, the merge built as a chain of column ORs, and the bank's clock nets that
+cross an SRAM split on their global routes; the project's reset, scan chain and scan shift
+checks, in CI; RTL freeze (no run of this round called for an RTL change).
 
 Open:
-- Detailed routing. In the bank, three router passes (2 h 48 min) leave 6,473 markers, a third
-  of them in the configuration rows of the middle column, which are also the densest bins
-  after the tree; repair at global route also adds about 3,000 cells, mostly hold buffers. The
-  top's first pass leaves 14,331 markers. No routed database is kept yet: the bank's was lost
-  to a fault in the route stage's script (fixed: the stage now writes its database straight
-  after the router), and the top's runs were stopped. Until both levels route, there is no GDS,
-  extraction, IR drop, correlation figure, flat timing, final-netlist gate-level or scan run,
-  or sign-off run.
-- Timing at global route misses in the bank (SS setup -55.8 ps on `row_format` paths behind
-  chains of hold buffers, FF hold -29.9 ps). The ECO stage is written but kept out of the chain
-  to GDS while routing leaves markers, since its router pass reroutes every marked region.
-- The top's back end reads views of the bank's clock stage, not of the routed bank, so its
-  tree must be checked again against the final views.
-- Stage-to-stage slack misses at both levels (`signoff/pending`).
-- RTL freeze is not declared: no sign-off run has yet shown whether the RTL must change. The
-  outline at 53% bank utilization is in the specification (Sizes and budgets, Outline at 53%
-  utilization).
+- Bank routing: 5,829 router markers after two passes, a third of them in the configuration
+  rows of the middle column; they are the drc, lvs (303 shorts) and routing failures of the
+  bank's run, and the 69 slew misses at SS sit among them. Next: spread the configuration
+  registers and their clock gates, then an ECO round on the routed database.
+- Top routing: 14,331 markers after one pass, mostly at the west end of the spine, where the
+  port registers and their repeaters sit; the second pass covered a fifth of the die in
+  33 min in an earlier run. Extracted on the bank's clock-stage views, the top misses SS
+  setup by 36.0 ps (bank 0's `xb_data` into the merge) and FF hold by 17.6 ps (configuration
+  bridge).
+- The top's whole `signoff run` was still running when these figures were written. A scratch
+  run of its layout and timing checks, on an earlier GDS with the bank's global-route layout
+  merged in, read 8.8% IR drop on VDD and 10.4% on VSS against 1.8%, four scan-port gates
+  over their capacitance limit and four repeaters over the slew limit; those figures are not
+  from the final layout and are not sign-off results.
+- Estimates against extraction: the layer capacitances in `flow/lib/rc.tcl` read 7 to 14%
+  low on M3 to M6; they are to be refitted from these extractions.
+- The top's tree and repair read the views of the bank's clock stage, not of the routed bank.
+- Flat timing across the hierarchy and the top's scan shift simulation on the final netlists:
+  running when these figures were written.
 - The AXI slave also uses the raw `cfg_rst_n` on its READY/VALID flops to meet the
   interface's reset edge. Bank instances are `g_bank[b].u_bank` (a generate loop), not
   `u_bank0` to `u_bank7`.
@@ -95,7 +105,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make place` | Synthesis, floorplan, power grid and placement of the bank, its abstract, then the top. |
 | `make clock-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `finish-LEVEL` | Clock tree, global route with repair, detailed route with extraction, and fill with GDS. |
 | `make eco-LEVEL` | Repair on the extracted routed database and a detailed route of the changed nets; kept out of the chain to GDS while routing leaves markers. |
-| `make -k signoff` | Both levels to GDS, `signoff run` on the bank and then on the top, and the project's physical checks (`phys-checks`); `-k` goes on past a failing check so that every failure is listed. |
+| `make -k signoff` | Both levels to GDS, `signoff run` on the bank and then on the top, and the project's physical checks (`phys-checks`); `-k` goes on past a failing check so that every failure is listed. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
 | `make reset-xcheck`, `scan-chains-LEVEL`, `scan-shift-LEVEL`, `slvt-LEVEL`, `utilization-LEVEL`, `correlation-LEVEL`, `stage-slack-LEVEL`, `flat-timing` | The project's own checks (`scripts/README.rst`). |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `power-LEVEL`, `place-LEVEL` | One stage of one level (`adf_bank` or `yreka_adf`). |
 | `signoff run signoff/yreka_adf.toml --only design,bench` | The testbench on the RTL. |
