@@ -224,7 +224,7 @@ minutes; a clean build routes the top again with the same settings.
      - 0
      - 5,829 router markers; drc fails 10 of 13 rule groups, lvs 303 shorts
      - 61.1% after routing
-   * - top, global route of cf4d820, one router pass (route stage of ade57c3), finish at 3f8fb5d
+   * - top, global route of cf4d820, one router pass (route stage of ade57c3), finish at 3f8fb5d (`flat-timing`_)
      - yreka_adf
      - GDS on the bank's clock-stage views; sign-off running
      - -36.0 extracted
@@ -244,3 +244,4 @@ minutes; a clean build routes the top again with the same settings.
 .. _top-merge-chain: top-merge-chain.rst
 .. _bank-clock-skew-at-global-route: bank-clock-skew-at-global-route.rst
 .. _bank-signoff: bank-signoff.rst
+.. _flat-timing: flat-timing.rst

@@ -31,7 +31,7 @@ Each figure names the run and commit that made it. Run records are in `runs/`.
 | Placed setup at SS | within about 5% of the period | bank +66.3 ps, top +60.3 ps, TNS 0 | `make place-LEVEL`, ca32b3b |
 | Setup and hold after the tree | met, 10 ps hold margin | bank SS setup +49.0, FF hold +10.0 ps, skew 43.9 ps at FF; top +39.8 and +10.0 ps, skew 32.4 ps at FF | `make clock-LEVEL`, ca32b3b |
 | Setup and hold at global route | met | bank with its SRAM-crossing clock nets split: SS setup +21.3 ps, SS hold +29.3, FF hold +5.9 ps, TNS 0 (before the split -55.8 and -29.9 ps); top SS setup +20.6, FF hold -1.6 ps; no overflow | `make groute-LEVEL`, 0aea5c4 and cf4d820; `runs/bank-clock-skew-at-global-route.rst` |
-| Extracted setup and hold (route stage) | met | bank SS setup +20.9, SS hold +29.7, FF setup +108.1, FF hold -3.5 ps (one endpoint); top on the bank's clock-stage views SS setup -36.0 ps (6 endpoints), FF hold -17.6 ps (58 endpoints, TNS -531.7) | route stage reports, 0aea5c4 and cf4d820 |
+| Extracted setup and hold | met | bank SS setup +20.9, SS hold +29.7, FF setup +108.1, FF hold -3.5 ps (one endpoint); top on the bank's clock-stage views SS setup -36.0 ps (6 endpoints), FF hold -17.6 ps (58 endpoints, TNS -531.7); flat with the routed bank: setup +12.96 ps at SS, hold -17.96 ps at FF (TNS -732.5) | route stage reports; `make flat-timing` |
 | Detailed routing | no marker | bank: two passes, 91.7 min on 8 threads, 18,487 then 5,829 markers, a third of them in the configuration rows; top: one pass, 72 min on 7 threads, 14,331 markers, most in the west end of the spine | `make route-LEVEL`, `runs/bank-route-density.rst` |
 | DRC and LVS | clean | bank: drc fails 10 of 13 rule groups on the windows the deck ran (M4, M5, M6 spacing, V3 to V5), lvs finds 303 shorts (VDD to VSS among them), all at router markers; top: not yet run | `signoff run`, 3f8fb5d |
 | Static IR drop | 0.7% in a bank, 1.8% top | bank: ir passes; top: not yet judged on this layout | `signoff run`, 3f8fb5d |
@@ -40,7 +40,7 @@ Each figure names the run and commit that made it. Run records are in `runs/`.
 | Throughput | one lookup set, 1,024 bits, per cycle | 1.0 set and 1,024 bits per cycle | `signoff run`, 3f8fb5d |
 | Coverage | 90% of lines and branches | pass at both levels | `signoff run`, 3f8fb5d; in CI |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | CI on a clean clone of a310de2 |
-| Gate-level runs | every run on both netlists | bank: 24 of 24 on the synthesized and final netlists; top: 24 of 24 (both netlists, in the whole run stopped for the configuration fix) | `signoff run`, 3f8fb5d |
+| Gate-level runs | every run on both netlists | bank: 24 of 24 on the synthesized and final netlists (3f8fb5d); top: 24 of 24 on both (whole run at 102c184, in progress) | `signoff run` |
 | Logic proofs of the final netlists | equal to synthesis and RTL | bank: equiv, rtl, structure, crossings pass; top: pass with the corrected configuration (`signoff run --only structure,equiv,rtl,crossings`, 102c184) | `signoff run` |
 | Scan | every flop on a chain of at most 1,000, one clock a chain | bank: shift simulation passes on the final netlist, 4 chains of 818; top: shift simulation on the final netlists not yet in | `make scan-shift-adf_bank` |
 | Reset | no control output unknown after reset | passes on the RTL, from all-X | `scripts/reset_xcheck.sh`; in CI |
@@ -83,8 +83,12 @@ Open:
 - Estimates against extraction: the layer capacitances in `flow/lib/rc.tcl` read 7 to 14%
   low on M3 to M6; they are to be refitted from these extractions.
 - The top's tree and repair read the views of the bank's clock stage, not of the routed bank.
-- Flat timing across the hierarchy and the top's scan shift simulation on the final netlists:
-  running when these figures were written.
+- Flat timing across the hierarchy (`runs/flat-timing.rst`): setup is met in every mode and
+  corner (func SS +12.96 ps, TT +105.78, FF +152.91 ps), hold misses inside the top at FF
+  (-17.96 ps, TNS -732.5) and TT (-13.87 ps); across a bank boundary the tightest hold is
+  +5.47 ps and the tightest setup +23.05 ps (`make flat-timing`).
+- The top's scan shift simulation on the final netlists was running when these figures were
+  written.
 - The AXI slave also uses the raw `cfg_rst_n` on its READY/VALID flops to meet the
   interface's reset edge. Bank instances are `g_bank[b].u_bank` (a generate loop), not
   `u_bank0` to `u_bank7`.
