@@ -62,8 +62,9 @@ last column gives what the covering runs have shown so far, and what has not run
        netlists, every chain with the length and inversion that the trace gives (bank 75 s, top
        with its banks 274 s), and CI runs the chain check and the shift simulation on the bank
        as its CI placement stitches it. On the bank's final netlist the shift simulation passes,
-       four chains of 818 (``make scan-shift-adf_bank``, flow of 0aea5c4). The top's final
-       netlists were being simulated when this table was written.
+       four chains of 818 (``make scan-shift-adf_bank``, flow of 0aea5c4), and on the top's
+       final netlist with its banks', 40 chains and 31,040 flops (``make
+       scan-shift-yreka_adf``).
    * - R5
      - medium
      - The kit's SRAM model ORs each write into the old row. A row written as all ones and

@@ -33,7 +33,7 @@ Each figure names the run and commit that made it. Run records are in `runs/`.
 | Setup and hold at global route | met | bank with its SRAM-crossing clock nets split: SS setup +21.3 ps, SS hold +29.3, FF hold +5.9 ps, TNS 0 (before the split -55.8 and -29.9 ps); top SS setup +20.6, FF hold -1.6 ps; no overflow | `make groute-LEVEL`, 0aea5c4 and cf4d820; `runs/bank-clock-skew-at-global-route.rst` |
 | Extracted setup and hold | met | bank SS setup +20.9, SS hold +29.7, FF setup +108.1, FF hold -3.5 ps (one endpoint); top on the bank's clock-stage views SS setup -36.0 ps (6 endpoints), FF hold -17.6 ps (58 endpoints, TNS -531.7); flat with the routed bank: setup +12.96 ps at SS, hold -17.96 ps at FF (TNS -732.5) | route stage reports; `make flat-timing` |
 | Detailed routing | no marker | bank: two passes, 91.7 min on 8 threads, 18,487 then 5,829 markers, a third of them in the configuration rows; top: one pass, 72 min on 7 threads, 14,331 markers, most in the west end of the spine | `make route-LEVEL`, `runs/bank-route-density.rst` |
-| DRC and LVS | clean | bank: drc fails 10 of 13 rule groups on the windows the deck ran (M4, M5, M6 spacing, V3 to V5), lvs finds 303 shorts (VDD to VSS among them), all at router markers; top: not yet run | `signoff run`, 3f8fb5d |
+| DRC and LVS | clean | bank: drc 374 violations in 10 of 13 rule groups on the windows the deck ran (M4, M5, M6 spacing, V3 to V5), lvs 303 shorts (VDD to VSS among them), all at router markers (3f8fb5d); top: lvs stops because the top's GDS draws adf_bank differently from the bank's own GDS, drc still running (102c184) | `signoff run` |
 | Static IR drop | 0.7% in a bank, 1.8% top | bank: ir passes; top: not yet judged on this layout | `signoff run`, 3f8fb5d |
 | Port registers against their mean arrival | within 30 ps | top trial: -15.1 to +20.0 ps at SS, -10.7 to +17.3 ps at FF (e669a7e); sign-off's clocks check of the top not yet in | `runs/top-clock-tree.rst` |
 | Match result to operand bus | at most 9 cycles | 9 cycles in every bench run | `signoff run`, 3f8fb5d |
@@ -42,7 +42,7 @@ Each figure names the run and commit that made it. Run records are in `runs/`.
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | CI on a clean clone of a310de2 |
 | Gate-level runs | every run on both netlists | bank: 24 of 24 on the synthesized and final netlists (3f8fb5d); top: 24 of 24 on both (whole run at 102c184, in progress) | `signoff run` |
 | Logic proofs of the final netlists | equal to synthesis and RTL | bank: equiv, rtl, structure, crossings pass; top: pass with the corrected configuration (`signoff run --only structure,equiv,rtl,crossings`, 102c184) | `signoff run` |
-| Scan | every flop on a chain of at most 1,000, one clock a chain | bank: shift simulation passes on the final netlist, 4 chains of 818; top: shift simulation on the final netlists not yet in | `make scan-shift-adf_bank` |
+| Scan | every flop on a chain of at most 1,000, one clock a chain | shift simulation passes on the final netlists: bank 4 chains of 818; top with its banks 40 chains, 31,040 flops (39 core_clk chains of 681 and 682, one cfg_clk chain of 94) | `make scan-shift-LEVEL` |
 | Reset | no control output unknown after reset | passes on the RTL, from all-X | `scripts/reset_xcheck.sh`; in CI |
 | SLVT share | at most 32% of cells | bank 3.9% of 21,860 cells, top 5.0% of 34,231 (final databases) | `make slvt-LEVEL` |
 | Bank utilization | 53% | 53.2% of the core less SRAMs and halos at placement; 61.1% after routing | `make utilization-adf_bank`, route stage report |
@@ -87,8 +87,6 @@ Open:
   corner (func SS +12.96 ps, TT +105.78, FF +152.91 ps), hold misses inside the top at FF
   (-17.96 ps, TNS -732.5) and TT (-13.87 ps); across a bank boundary the tightest hold is
   +5.47 ps and the tightest setup +23.05 ps (`make flat-timing`).
-- The top's scan shift simulation on the final netlists was running when these figures were
-  written.
 - The AXI slave also uses the raw `cfg_rst_n` on its READY/VALID flops to meet the
   interface's reset edge. Bank instances are `g_bank[b].u_bank` (a generate loop), not
   `u_bank0` to `u_bank7`.
