@@ -42,7 +42,7 @@ Each figure names the run and commit that made it. Run records are in `runs/`.
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | CI on a clean clone of a310de2 |
 | Gate-level runs | every run on both netlists | bank: 24 of 24 on the synthesized and final netlists (3f8fb5d); top: 24 of 24 on both (whole run at 102c184, in progress) | `signoff run` |
 | Logic proofs of the final netlists | equal to synthesis and RTL | bank: equiv, rtl, structure, crossings pass; top: pass with the corrected configuration (`signoff run --only structure,equiv,rtl,crossings`, 102c184) | `signoff run` |
-| Scan | every flop on a chain of at most 1,000, one clock a chain | shift simulation passes on the final netlists: bank 4 chains of 818; top with its banks 40 chains, 31,040 flops (39 core_clk chains of 681 and 682, one cfg_clk chain of 94) | `make scan-shift-LEVEL` |
+| Scan | every flop on a chain of at most 1,000, one clock a chain | shift simulation passes on the final netlists: bank 4 chains of 818; top with its banks 40 chains and 31,040 flops (the banks' 32 of 818, the top's seven core_clk chains of 681 and 682 and one cfg_clk chain of 94) | `make scan-shift-LEVEL` |
 | Reset | no control output unknown after reset | passes on the RTL, from all-X | `scripts/reset_xcheck.sh`; in CI |
 | SLVT share | at most 32% of cells | bank 3.9% of 21,860 cells, top 5.0% of 34,231 (final databases) | `make slvt-LEVEL` |
 | Bank utilization | 53% | 53.2% of the core less SRAMs and halos at placement; 61.1% after routing | `make utilization-adf_bank`, route stage report |
