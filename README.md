@@ -9,7 +9,7 @@ array. The 1,280-bit header vector passes beside it through two flop stages. It 
 top (`yreka_adf`). Tables are written over AXI4-Lite on a 550 MHz clock, in idle slots, so
 lookups never stall.
 
-![Routed top level: eight banks around the spine, the spine shown by routing density](runs/yreka_adf_final.png)
+![Routed top level: eight banks around the spine, the spine shown by placement density](runs/yreka_adf_final.png)
 
 The design is **not signed off**. Both levels now go from RTL to GDS: the bank is routed
 (two router passes, 5,829 markers left) and has had a whole `signoff run` (SIGNOFF FAIL, every
