@@ -14,8 +14,10 @@ lookups never stall.
 The design is **not signed off**. Both levels now go from RTL to GDS: the bank is routed
 (two router passes, 5,829 markers left) and has had a whole `signoff run` (SIGNOFF FAIL, every
 failure listed in `signoff/pending`); the top is routed on the bank's clock-stage views (one
-router pass, 14,331 markers left) and its whole `signoff run` was still running when these
-figures were written. The bank's global route, route and finish ran on the flow of commit
+router pass, 14,331 markers left) and its whole `signoff run` (started at 102c184) was still
+running when these figures were written: its function and logic checks, grid, placement,
+power, parasitics, corners and crossings pass, and slack, electrical, macros and lvs fail
+(`signoff/pending`); routing, ir, drc, clocks, sdc and the verdict were not in yet. The bank's global route, route and finish ran on the flow of commit
 0aea5c4 (unchanged through 3f8fb5d), and its sign-off run and the top's finish at 3f8fb5d. The
 top's global route is from cf4d820 and its detailed route from ade57c3; both were kept across a
 later change that only moved its route settings between files (their stamps were renewed, see
@@ -27,7 +29,7 @@ Each figure names the run and commit that made it. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps (1.1 GHz), SS 0.63 V 100 C | bank: all 36 slack items of `signoff run` pass at SS, TT and FF in both modes (extracted); top: not yet judged on the routed bank's views | `signoff run signoff/adf_bank.toml`, 3f8fb5d |
+| Core clock | 909 ps (1.1 GHz), SS 0.63 V 100 C | bank: all 36 slack items of `signoff run` pass at SS, TT and FF in both modes (extracted, 3f8fb5d); top, with the routed bank's views: setup -23.5 ps at SS on 2 endpoints (bank 0's `xb_data[187]` into the merge), hold -17.6 ps at FF on 58 endpoints (configuration bridge) (102c184) | `signoff run` |
 | Placed setup at SS | within about 5% of the period | bank +66.3 ps, top +60.3 ps, TNS 0 | `make place-LEVEL`, ca32b3b |
 | Setup and hold after the tree | met, 10 ps hold margin | bank SS setup +49.0, FF hold +10.0 ps, skew 43.9 ps at FF; top +39.8 and +10.0 ps, skew 32.4 ps at FF | `make clock-LEVEL`, ca32b3b |
 | Setup and hold at global route | met | bank with its SRAM-crossing clock nets split: SS setup +21.3 ps, SS hold +29.3, FF hold +5.9 ps, TNS 0 (before the split -55.8 and -29.9 ps); top SS setup +20.6, FF hold -1.6 ps; no overflow | `make groute-LEVEL`, 0aea5c4 and cf4d820; `runs/bank-clock-skew-at-global-route.rst` |
@@ -49,7 +51,7 @@ Each figure names the run and commit that made it. Run records are in `runs/`.
 | Channels | at most 12 um | top 5.18 um; bank side channels 11.0 um | `scripts/check_floorplan.tcl`, `make utilization-adf_bank` |
 | Estimates against extraction | 5% capacitance, 10% delay | bank: wire capacitance under-estimated by 7 to 14% on M3 to M6 (M2 -1.4%); 65.5% of the 1,512 nets over 50 um within 10% of their delay on the global-route estimate, 38.0% on the placement estimate; top: 61.1% and 66.8%, M2 to M6 off by more than 5% | `make correlation-LEVEL` |
 | Stage-to-stage slack | no endpoint worse by over 15 ps | bank: 2 endpoints (1 place to clock, 1 clock to global route), none from global route to extraction; top: 18 (5, 5 and 8) | `make stage-slack-LEVEL` |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF FAIL, failures in `signoff/pending`; top: run in progress | `signoff run`, 3f8fb5d and 102c184 |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF FAIL (routing, drc, lvs, clocks, electrical), failures in `signoff/pending`; top: whole run in progress, slack, electrical, macros and lvs failed so far | `signoff run`, 3f8fb5d and 102c184 |
 
 Cell counts: a placed bank has 17,527 cells (3,272 scan flops, 176 clock gates) plus 2,235
 taps and four SRAMs (ca32b3b), 20,159 after its tree and 21,860 routed (0aea5c4), 3,434 of them
@@ -75,11 +77,14 @@ Open:
   33 min in an earlier run. Extracted on the bank's clock-stage views, the top misses SS
   setup by 36.0 ps (bank 0's `xb_data` into the merge) and FF hold by 17.6 ps (configuration
   bridge).
-- The top's whole `signoff run` was still running when these figures were written. A scratch
-  run of its layout and timing checks, on an earlier GDS with the bank's global-route layout
-  merged in, read 8.8% IR drop on VDD and 10.4% on VSS against 1.8%, four scan-port gates
-  over their capacitance limit and four repeaters over the slew limit; those figures are not
-  from the final layout and are not sign-off results.
+- The top's whole `signoff run` was still running when these figures were written; routing,
+  ir, drc, clocks, sdc, levels and record were not in. A scratch run of its layout and timing
+  checks, on an earlier GDS with the bank's global-route layout merged in, read 8.8% IR drop
+  on VDD and 10.4% on VSS against 1.8%; that figure is not from the final layout and is not a
+  sign-off result. The top's slack misses (-23.5 ps setup, -17.6 ps hold), four repeaters over
+  the slew limit, four scan-port gates over their capacitance limit, the bank LEF it was laid
+  out with (the clock stage's) and the lvs stop on the merged bank GDS are in
+  `signoff/pending`.
 - Estimates against extraction: the layer capacitances in `flow/lib/rc.tcl` read 7 to 14%
   low on M3 to M6; they are to be refitted from these extractions.
 - The top's tree and repair read the views of the bank's clock stage, not of the routed bank.
