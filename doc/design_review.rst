@@ -115,7 +115,9 @@ last column gives what the covering runs have shown so far, and what has not run
        top +20.6 ps after global route and repair. Routed and extracted, the bank's sign-off
        run passes every slack item at SS, TT and FF in both modes (3f8fb5d); the top, extracted
        on the bank's clock-stage views, misses SS setup by 36.0 ps on bank 0's ``xb_data`` into
-       the merge (6 endpoints, route stage report). Bench latency 9 in every run.
+       the merge (6 endpoints, route stage report); its sign-off slack with the routed bank's
+       views misses by 23.5 ps on 2 endpoints of that path (whole run at 102c184), and flat
+       timing meets it by 12.96 ps. Bench latency 9 in every run.
    * - R9
      - medium (reported high)
      - The header vector and ``op_`` segment figures left out clock-to-output and setup at SS
