@@ -1,11 +1,11 @@
 # Clock tree, routing and finish
 
-# The top's tree is built against the views of the bank's clock stage.
-clock-yreka_adf: abstract-clock-adf_bank
+# The top's tree is built against the routed bank's views.
+clock-yreka_adf: abstract-adf_bank
 
 clock-%: place-%
 	$(call stage,$*,5_clock,build/$*/5_clock.odb,\
-	  flow/stages/clock.tcl $(wildcard flow/$*/clock.tcl) build/$*/4_place.odb $(call level_inputs,$*),\
+	  flow/stages/clock.tcl flow/stages/clock_gates.tcl $(wildcard flow/$*/clock.tcl) build/$*/4_place.odb $(call level_inputs,$*),\
 	  LEVEL=$*$(back_env_$*) $(OPENROAD) flow/stages/clock.tcl)
 
 groute-%: clock-%
@@ -31,7 +31,7 @@ finish-yreka_adf: finish-adf_bank
 # the top's first pass, and its extracted repair waits for a clean route.
 finish-%: route-%
 	$(call stage,$*,6_final,build/$*/6_final.odb build/$*/6_final.gds build/$*/6_final.def build/$*/6_final.v,\
-	  flow/stages/finish.tcl build/$*/6_route.odb $(call level_inputs,$*),\
+	  flow/stages/finish.tcl flow/stages/gds_cells.py build/$*/6_route.odb $(call level_inputs,$*),\
 	  LEVEL=$*$(back_env_$*) $(OPENROAD) flow/stages/finish.tcl)
 
 # Layout picture of the final database (runs/ keeps a copy)

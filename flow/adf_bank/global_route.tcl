@@ -12,3 +12,8 @@ set route_layer_adjustments {M2-M3 0.25 M4-M6 0.15}
 # (runs/bank-clock-skew-at-global-route.rst). Clock nets slower than this get a buffer at
 # their far loads.
 set clock_split_threshold 25.0
+
+# Early register groups delayed after the split (flow/stages/clock_balance.tcl): the target is
+# the early arrival below which this share of the registers lie, the median, so that only the
+# early half of the spread is taken up by clock buffers and the late tail is left to repair.
+set clock_leaf_share 0.5

@@ -119,6 +119,11 @@ foreach pin $sram_pins {
   puts [format "clock: %s/clk on %s, fed from %s ahead of %s, %.1f um away" [$sram getName] \
     [$buffer getName] [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
+
+# Clock gates at the registers' mean arrival (flow/stages/clock_gates.tcl)
+source flow/stages/clock_gates.tcl
+balance_clock_gates $report_dir/clock_gates.rpt
+
 detailed_placement
 
 # Scan chains by clock net

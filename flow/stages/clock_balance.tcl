@@ -121,3 +121,95 @@ proc clock_split_spread {} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   return [list [lindex $arrivals 0] $mean [lindex $arrivals end]]
 }
+
+# Early leaves delayed on the global route
+# Splitting the slow nets shortens the late branches only so far: on the bank's global route
+# (commit of this change) the registers' clock still spread from 311.9 to 438.5 ps at SS after
+# two split rounds, and hold repair stopped at -36.1 ps at FF with 410 endpoints left
+# (RSZ-0064), since the paths that missed hold across the spread also had little setup slack.
+# Here the register groups that arrive early are brought later instead: every buffer or clock
+# gate that drives register clock pins is a group, its arrival is the mean early (FF) arrival
+# at those pins, and each group more than half a buffer's delay before the target gets one
+# clock buffer in front of its input pin per round. The target, set once before the first
+# round, is the arrival below which target_share of the registers lie, so that the far
+# registers do not set it (a target taken again each round kept rising with the buffers,
+# 1,207 of them in six rounds of a trial). The SRAMs'
+# own clock buffers are left alone, since a later SRAM clock costs hold on its inputs.
+proc clock_leaf_groups {} {
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    dict lappend groups [$driver getName] [get_property $pin arrival_min_rise]
+  }
+  return $groups
+}
+
+proc clock_leaf_target {target_share} {
+  set all {}
+  dict for {name arrivals} [clock_leaf_groups] {
+    lappend all {*}$arrivals
+  }
+  set all [lsort -real $all]
+  return [lindex $all [expr {int($target_share * ([llength $all] - 1))}]]
+}
+
+proc clock_leaf_round {round target stage_delay report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups [clock_leaf_groups]
+  set all {}
+  set means [dict create]
+  dict for {name arrivals} $groups {
+    lappend all {*}$arrivals
+    dict set means $name [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  }
+  set all [lsort -real $all]
+  set early {}
+  dict for {name value} $means {
+    if {$value < $target - $stage_delay / 2.0} {
+      lappend early $name
+    }
+  }
+  puts $report [format "round %d: %d groups, registers %.1f to %.1f ps (FF, early), target %.1f; %d early" \
+    $round [dict size $means] [lindex $all 0] [lindex $all end] $target [llength $early]]
+  set buffer_cell [lindex [get_lib_cells */[lindex $::clock_buffers 0]] 0]
+  set added 0
+  foreach name $early {
+    set inst [$block findInst $name]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "clock: group driver $name has no clock input"
+    }
+    set input_name [$inst getName]/[[$input getMTerm] getName]
+    lassign [$inst getLocation] x y
+    set buffer_name clkleaf_${round}_$added
+    set inserted [insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$input getNet] getName]] \
+      -load_pins [get_pins $input_name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    set buffer [$block findInst [get_full_name $inserted]]
+    if {$buffer eq "NULL"} {
+      error "clock: insert_buffer made no instance $buffer_name"
+    }
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    incr added
+  }
+  puts $report "round $round: $added buffers"
+  return $added
+}

@@ -58,4 +58,14 @@ if {[catch {exec klayout -zz -rd design_name=[$block getName] \
       -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >& $stream_log} message]} {
   error "finish: GDS streaming failed, see $stream_log ($message)"
 }
+# Library cells redrawn as in the library, and the level's via cells named after it, so that
+# the GDS merges cleanly into a higher level (flow/stages/gds_cells.py)
+set libraries {}
+foreach flavour $vt_flavours {
+  lappend libraries $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_suffix $flavour]_220121a.gds
+}
+if {[catch {exec klayout -zz -rd gds=$build_dir/6_final.gds -rd design=[$block getName] \
+      -rd libraries=[join $libraries " "] -r flow/stages/gds_cells.py >>& $stream_log} message]} {
+  error "finish: GDS cells not settled, see $stream_log ($message)"
+}
 puts "finish: wrote $build_dir/6_final.gds"

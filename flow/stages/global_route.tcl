@@ -39,8 +39,24 @@ if {[info exists clock_split_threshold]} {
     global_route -end_incremental
     estimate_parasitics -global_routing
   }
-  puts $out [format "after: clock at registers %.1f, mean %.1f, latest %.1f ps" \
+  puts $out [format "after splitting: clock at registers %.1f, mean %.1f, latest %.1f ps" \
     {*}[clock_split_spread]]
+  # Early groups brought later (clock_leaf_round), when the level sets clock_leaf_share
+  if {[info exists clock_leaf_share]} {
+    set target [clock_leaf_target $clock_leaf_share]
+    for {set round 1} {$round <= 3} {incr round} {
+      global_route -start_incremental
+      set added [clock_leaf_round $round $target 14.0 $out]
+      detailed_placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      if {$added == 0} {
+        break
+      }
+    }
+    puts $out [format "after delaying early groups: clock at registers %.1f, mean %.1f, latest %.1f ps" \
+      {*}[clock_split_spread]]
+  }
   close $out
   report_setup global_route_clock_split
 }
@@ -48,9 +64,14 @@ if {[info exists clock_split_threshold]} {
 # Repair on global-route parasitics
 # Legalizing the repair cells and rerouting their nets moved slack by up to 25 ps, so a
 # second round repairs what the first one left.
+# A level may give repair_design margins (repair_design_margins, percent of each limit).
+set design_args {}
+if {[info exists repair_design_margins]} {
+  set design_args $repair_design_margins
+}
 foreach round {1 2} {
   global_route -start_incremental
-  repair_design
+  repair_design {*}$design_args
   repair_timing -setup -setup_margin $setup_margin(route)
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

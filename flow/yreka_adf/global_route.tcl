@@ -9,3 +9,18 @@
 #   0.5 on M2, 0.3 on M3, 0.1 on M4-M7: M2 56.0%, M4 54.3%, M6 21.2% used, a third less M2
 # The second moves the long spine wires off M2, which the cells' pins need.
 set route_layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.1}
+
+# Hold margin of the repair on the global route (ps)
+# The top's routed and extracted database missed hold at FF by 17.6 ps on 58 endpoints (the
+# configuration bridge's registers) where its global route after repair had left -1.6 ps (route
+# stage reports of the top routed on the bank's clock-stage views). Repair at global route
+# therefore aims 20 ps above the flow's 10 ps hold margin here.
+set hold_margin 30
+
+# Slew and capacitance margins of repair_design on the global route (percent)
+# On the routed and extracted top, sign-off found 4 repeater outputs over the 0.32 ns slew limit
+# at SS (0.369 ns the worst) and 4 scan-port gates over their 92.16 fF limit (106.6 fF the
+# worst), and on M2 to M6 the top's estimated wire capacitance per layer lay between 17.1%
+# below and 29.6% above the extracted (scripts/correlation.tcl). Repair on the global route
+# keeps 20% below each limit.
+set repair_design_margins {-slew_margin 20 -cap_margin 20}

@@ -1,0 +1,117 @@
+Bank: clock gates at the registers' mean arrival
+================================================
+
+The bank's routed database of commit 0aea5c4 held 3,434 hold cells, and 583 of them sat in the
+four 10 um bins of the configuration rows (x 50 to 70 um, y 60 to 70 and 80 to 90 um) that also
+held a third of the router's markers: 85.8, 85.5, 81.7 and 75.2% of the free area there was
+cells. These figures come from scripts run on ``6_route.odb`` with its SPEF at FF and SS, in the
+flow's session set-up.
+
+Where the hold cells come from
+------------------------------
+
+Each hold cell was traced back through buffers to the register or port that starts its path,
+and forward to the pin that ends it:
+
+::
+
+  1,053  gated register -> a net with several loads (format select, SRAM write data)
+    839  logic          -> D of a free-running register
+    683  gated register -> D of a free-running register
+    514  input port     -> D of a free-running register
+    127  gated register -> SI of a gated register
+     80  gated register -> SI of a free-running register
+    138  others
+
+Gated registers are the 1,408 behind the 176 byte clock gates (formats and staging words);
+free-running ones are the other 1,864. Their clock arrivals on the routed bank:
+
+::
+
+  corner  gated mean (range)        free mean (range)         clock gates
+  SS      288.3 (265.9 to 338.8)    306.2 (288.8 to 351.1)    199.4 (177.1 to 241.4)
+  FF      163.2 (148.6 to 194.9)    181.4 (166.6 to 214.6)    114.7 (99.7 to 140.2)
+
+A typical path, ``format_map[104]_reg`` to ``row_format[104]_reg`` at FF, was launched at
+129.9 ps, behind a gate on a leaf of the tree that the tree builder gave the gates, and captured
+at 174.4 ps on the register tree, whose root carries two delay buffers
+(``delaybuf_21_core_clk``, ``delaybuf_22_core_clk``). The tree builder balances the gates'
+own input pins against the registers, not the registers behind the gates.
+
+The change
+----------
+
+The clock stage now puts clock buffers (BUFx4) in front of each gate's clock pin, one a round,
+until the mean early arrival of its registers is within half a buffer's delay of the mean of the
+free-running registers on the same clock (``flow/stages/clock_gates.tcl``). A first version
+balanced on late (SS) arrival: it took 97 buffers and left the gated registers 7.6 ps early at
+FF, and hold repair then inserted 1,562 + 21 cells; balanced on the early (FF) arrival, as the
+stage now does, it took 200 buffers and hold repair inserted 1,345 + 20. From the clock stage's report ``clock_gates.rpt``:
+
+::
+
+  round 0: 176 gates, offset -14.2 mean, -23.8 to -4.8; 138 early
+  round 1: a buffer added 13.0 ps on average (12.2 to 14.1)
+  round 4: 176 gates, offset 0.5 mean, -6.5 to 7.4; 0 early
+  200 buffers (BUFx4_ASAP7_75t_L) in front of clock gates
+
+The global-route stage also gained a step after the split of slow clock nets: every buffer or
+gate that drives registers whose mean early arrival lies more than half a buffer's delay before
+the median register gets a clock buffer in front of it, for up to three rounds
+(``clock_leaf_round`` in ``flow/stages/clock_balance.tcl``). A first trial took the target
+again each round; it kept rising with the buffers (1,207 of them in six rounds, SS setup TNS
+-2,115 ps after them) and was stopped. With the target fixed before the first round, 61, 3 and
+2 buffers went in; the registers' early arrival ran from 151.3 to 245.3 ps at FF and the median
+was 163.4 ps, so the late tail behind the split nets, not the early groups, sets the spread.
+
+Figures
+-------
+
+Same placement (``4_place.odb`` of commit ca32b3b), clock stage and global route, 4 and 6
+threads in a separate build folder, against the flow of commit 0aea5c4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - 0aea5c4
+     - gates balanced
+   * - clock
+     - hold cells inserted
+     - 1,937
+     - 1,365
+   * - clock
+     - SS setup / FF hold WNS (ps)
+     - +49.0 / +10.0
+     - +56.8 / +10.0
+   * - clock
+     - register clock skew at FF (ps)
+     - 43.9
+     - 30.4
+   * - clock
+     - cells
+     - 20,159
+     - 19,787
+   * - global route
+     - clock at registers after the split, SS (ps)
+     - 286.1 to 359.8
+     - 311.9 to 438.5
+   * - global route
+     - SS setup, SS hold, FF hold WNS after repair (ps)
+     - +21.3, +29.3, +5.9
+     - +44.9, +19.5, +1.6
+   * - global route
+     - hold cells
+     - 3,434
+     - 2,398
+   * - global route
+     - cells
+     - 21,860
+     - 21,147
+
+In the configuration rows the hold cells fell from 583 to 394, but the 200 gate buffers and the
+gates' own branch buffers (BUFx4) sit there too, and the four bins still hold 86.3, 86.2, 78.8
+and 75.6% cells on the global route. The split step left one byte-clock net of staging word 0
+with a single far register 108.7 ps of wire away (``clock_split.rpt``), which sets the latest
+arrival. The detailed route of this global route is in the next section.
