@@ -21,11 +21,7 @@ foreach inst [$block getInsts] {
 }
 
 # Taps and end caps
-# Rows stop a level's row_halo from each macro where it sets one, else its macro_halo.
 lassign $macro_halo halo_x halo_y
-if {[info exists row_halo]} {
-  lassign $row_halo halo_x halo_y
-}
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_x -halo_width_y $halo_y
 

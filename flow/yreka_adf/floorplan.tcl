@@ -160,3 +160,12 @@ foreach edge {west east} {
     [lindex $places 0 1] [lindex $places end 1]]
 }
 
+# Rows stop two rows further from the banks' spine edges than the grid's halo
+# The floorplan stage cuts the rows around each macro by macro_halo once this script has run,
+# and the power stage cuts the grid by the macro_halo of flow/yreka_adf/setup.tcl. The grid's
+# M5 straps in the spine end at its outermost M6 straps, 0.51 um inside that halo, so the
+# spine's outermost rails (VDD along the south banks, VSS along the north banks) had no via up
+# to M5 over their whole 507 um: sign-off's ir check of the routed top read 8.8% drop on VDD
+# and 10.5% on VSS, all of it on those two rows (runs/top-signoff.rst). With the rows cut
+# 0.54 um further from the banks' spine edges, every rail meets the straps.
+set macro_halo [list [lindex $macro_halo 0] [expr {[lindex $macro_halo 1] + 0.54}]]

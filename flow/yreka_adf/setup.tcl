@@ -17,13 +17,6 @@ foreach corner {SS TT FF} {
 # Rows stop this far from a bank (x, y in um), which leaves room for its pin access.
 set macro_halo {1.08 1.08}
 
-# Rows stop two rows further from the banks' spine edges than the grid's halo
-# The grid's M5 straps in the spine end at its outermost M6 straps, 0.51 um inside the halo,
-# so the spine's outermost rails (VDD along the south banks, VSS along the north banks) had no
-# via up to M5 over their whole 507 um. Sign-off's ir check of the routed top read 8.8% drop on
-# VDD and 10.5% on VSS, all of it on those rows (2,088 and 2,562 nodes over 1.8%, at y 100 to
-# 110 and 200 to 210 um). Without the two outermost rows, every rail meets the straps.
-set row_halo {1.08 1.62}
 
 # Placement
 set place_density 0.55
