@@ -115,3 +115,16 @@ gates' own branch buffers (BUFx4) sit there too, and the four bins still hold 86
 and 75.6% cells on the global route. The split step left one byte-clock net of staging word 0
 with a single far register 108.7 ps of wire away (``clock_split.rpt``), which sets the latest
 arrival. The detailed route of this global route is in the next section.
+
+Padding in the configuration rows (trial, dropped)
+--------------------------------------------------
+
+A trial on top of this change gave the 1,280 format registers, the 128 staging registers and
+the 176 gates three sites of placement padding on each side (``set_placement_padding``, in a
+separate build folder from placement on, 4 threads). Placement met +66.3 ps with the densest
+10 um bin at 63.0% (cell area only), and the clock stage inserted 1,354 + 17 hold cells, but
+global route after repair ended at SS setup -276.8 ps (TNS -5,097.6 ps) and FF hold -25.8 ps.
+The worst paths ran from ``reset_n_reg`` through three BUFx5 repeaters to the gates' enable
+logic, where an AO21x1 took 583 ps on its global-route parasitics. The padding spread the gates
+that the synchronous reset opens, and the trial was not routed further; the padding code was
+not kept.
