@@ -233,6 +233,33 @@ minutes; a clean build routes the top again with the same settings.
      - 0
      - 14,331 router markers
      - 8.4%
+   * - top, the same database, whole sign-off run at 587fa3b (`top-signoff`_)
+     - yreka_adf
+     - whole sign-off run (SIGNOFF FAIL)
+     - -23.5 with the routed bank's views
+     - -29
+     - -17.6 at FF
+     - 0
+     - 10,220 router violations; drc 3,191 on 317 windows; IR drop 8.8% VDD, 10.5% VSS
+     - 8.4%
+   * - bank, commit ee1d1df, clock gates at the registers' mean arrival (`bank-clock-gates`_)
+     - adf_bank
+     - clock tree, global route, two router passes, finish
+     - +47.6 extracted
+     - 0
+     - +5.7 at FF extracted
+     - 0
+     - 6,356 router markers
+     - 60.3% after routing, 2,398 hold cells
+   * - bank, the same with placement padding in the configuration rows (`bank-clock-gates`_)
+     - adf_bank
+     - global route (trial, dropped)
+     - -276.8
+     - -5,097.6
+     - -25.8 at FF
+     - 0
+     - not run
+     - 57.8% after the tree
 
 .. _bank-place-bank-id: bank-place-bank-id.rst
 .. _bank-clock-and-trial-route: bank-clock-and-trial-route.rst
@@ -245,3 +272,5 @@ minutes; a clean build routes the top again with the same settings.
 .. _bank-clock-skew-at-global-route: bank-clock-skew-at-global-route.rst
 .. _bank-signoff: bank-signoff.rst
 .. _flat-timing: flat-timing.rst
+.. _bank-clock-gates: bank-clock-gates.rst
+.. _top-signoff: top-signoff.rst

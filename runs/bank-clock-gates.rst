@@ -114,7 +114,37 @@ In the configuration rows the hold cells fell from 583 to 394, but the 200 gate 
 gates' own branch buffers (BUFx4) sit there too, and the four bins still hold 86.3, 86.2, 78.8
 and 75.6% cells on the global route. The split step left one byte-clock net of staging word 0
 with a single far register 108.7 ps of wire away (``clock_split.rpt``), which sets the latest
-arrival. The detailed route of this global route is in the next section.
+arrival.
+
+Detailed route
+--------------
+
+The route stage of this global route (two router passes, 7 threads, with the top's sign-off
+run on the other cores) took 127.3 minutes of routing:
+
+::
+
+  pass 0   19,635 markers   (18,487 on the flow of 0aea5c4)
+  pass 1    6,356 markers   (5,829)
+
+  Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+  CutSpcTbl            0      0      0    134      0    103      0     12      0
+  EOL                342      0    173      0    119      0     27      0      1
+  Metal Spacing      184      0   1037      0    181      0     56      0      2
+  Recheck             97      0     71      0     14      0      1      0      0
+  Short              376     33    417      2    124      1     42      0      3
+  eolKeepOut        1554      0    540      0    566      0    141      0      3
+
+  report: 21147 cells, 4.0% SLVT (cap 32.0%)
+  report: cell area 3184.6 um2, utilization 60.3%
+  report: route SS setup WNS 47.6 TNS 0.0, hold WNS 18.5 TNS 0.0 ps
+  report: route FF setup WNS 126.8 TNS 0.0, hold WNS 5.7 TNS 0.0 ps
+
+Extracted timing is better than on the flow of 0aea5c4 (SS setup +20.9, FF hold -3.5 ps in
+the route stage), with 713 fewer cells, but the router's markers are not fewer: 1,427 of them
+still lie in the two 10 um bins at x 50 to 70 um, y 60 to 70 um, and 451 at y 80 to 90 um.
+Balancing the gates took hold cells out of the configuration rows and put clock buffers in,
+so their cell density, and with it the markers, stayed where it was.
 
 Padding in the configuration rows (trial, dropped)
 --------------------------------------------------
