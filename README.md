@@ -11,51 +11,55 @@ lookups never stall.
 
 ![Routed top level: eight banks around the spine, the spine shown by placement density](runs/yreka_adf_final.png)
 
-The design is **not signed off**. Both levels now go from RTL to GDS: the bank is routed
-(two router passes, 5,829 markers left) and has had a whole `signoff run` (SIGNOFF FAIL, every
-failure listed in `signoff/pending`); the top is routed on the bank's clock-stage views (one
-router pass, 14,331 markers left) and its whole `signoff run` (started at 102c184) was still
-running when these figures were written: its function and logic checks, grid, placement,
-power, parasitics, corners and crossings pass, and slack, electrical, macros and lvs fail
-(`signoff/pending`); routing, ir, drc, clocks, sdc and the verdict were not in yet. The bank's global route, route and finish ran on the flow of commit
-0aea5c4 (unchanged through 3f8fb5d), and its sign-off run and the top's finish at 3f8fb5d. The
-top's global route is from cf4d820 and its detailed route from ade57c3; both were kept across a
-later change that only moved its route settings between files (their stamps were renewed, see
-`runs/README.rst`).
+The design is **not signed off**. Both levels go from RTL to GDS and each has had a whole
+`signoff run`; every failure is listed in `signoff/pending` with its figure. The bank's flow
+now balances its clock gates against the register tree (commit ee1d1df) and its last whole
+run, on that flow, meets every slack item and the IR limit but fails routing, drc, lvs,
+clock slew and signal slew, all at the router's markers in the configuration rows. The top's
+whole run (commit 587fa3b, on its first build, laid out with the bank's clock-stage views)
+says SIGNOFF FAIL: routing, IR drop, drc and levels fail, and slack, electrical, macros and
+lvs are open. Its causes were traced and the flow changed for each (IR drop: rails without
+vias; lvs: a GDS merge that drew cells twice; macros and hold: the bank views it was built
+on); the top rebuilt with those changes was in its route stage when these figures were
+written and has not been through sign-off.
 
 ## Targets and results
 
-Each figure names the run and commit that made it. Run records are in `runs/`.
+Each figure names the run and commit that made it. Run records are in `runs/`. "Bank flow
+ee1d1df" is the bank built from placement on with the flow of commit ee1d1df (placement of
+ca32b3b, unchanged since), routed and signed off in a build folder of its own.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps (1.1 GHz), SS 0.63 V 100 C | bank: all 36 slack items of `signoff run` pass at SS, TT and FF in both modes (extracted, 3f8fb5d); top, with the routed bank's views: setup -23.5 ps at SS on 2 endpoints (bank 0's `xb_data[187]` into the merge), hold -17.6 ps at FF on 58 endpoints (configuration bridge) (102c184) | `signoff run` |
-| Placed setup at SS | within about 5% of the period | bank +66.3 ps, top +60.3 ps, TNS 0 | `make place-LEVEL`, ca32b3b |
-| Setup and hold after the tree | met, 10 ps hold margin | bank SS setup +49.0, FF hold +10.0 ps, skew 43.9 ps at FF; top +39.8 and +10.0 ps, skew 32.4 ps at FF | `make clock-LEVEL`, ca32b3b |
-| Setup and hold at global route | met | bank with its SRAM-crossing clock nets split: SS setup +21.3 ps, SS hold +29.3, FF hold +5.9 ps, TNS 0 (before the split -55.8 and -29.9 ps); top SS setup +20.6, FF hold -1.6 ps; no overflow | `make groute-LEVEL`, 0aea5c4 and cf4d820; `runs/bank-clock-skew-at-global-route.rst` |
-| Extracted setup and hold | met | bank SS setup +20.9, SS hold +29.7, FF setup +108.1, FF hold -3.5 ps (one endpoint); top on the bank's clock-stage views SS setup -36.0 ps (6 endpoints), FF hold -17.6 ps (58 endpoints, TNS -531.7); flat with the routed bank: setup +12.96 ps at SS, hold -17.96 ps at FF (TNS -732.5) | route stage reports; `make flat-timing` |
-| Detailed routing | no marker | bank: two passes, 91.7 min on 8 threads, 18,487 then 5,829 markers, a third of them in the configuration rows; top: one pass, 72 min on 7 threads, 14,331 markers, most in the west end of the spine | `make route-LEVEL`, `runs/bank-route-density.rst` |
-| DRC and LVS | clean | bank: drc 374 violations in 10 of 13 rule groups on the windows the deck ran (M4, M5, M6 spacing, V3 to V5), lvs 303 shorts (VDD to VSS among them), all at router markers (3f8fb5d); top: lvs stops because the top's GDS draws adf_bank differently from the bank's own GDS, drc still running (102c184) | `signoff run` |
-| Static IR drop | 0.7% in a bank, 1.8% top | bank: ir passes; top: not yet judged on this layout | `signoff run`, 3f8fb5d |
-| Port registers against their mean arrival | within 30 ps | top trial: -15.1 to +20.0 ps at SS, -10.7 to +17.3 ps at FF (e669a7e); sign-off's clocks check of the top not yet in | `runs/top-clock-tree.rst` |
-| Match result to operand bus | at most 9 cycles | 9 cycles in every bench run | `signoff run`, 3f8fb5d |
-| Throughput | one lookup set, 1,024 bits, per cycle | 1.0 set and 1,024 bits per cycle | `signoff run`, 3f8fb5d |
-| Coverage | 90% of lines and branches | pass at both levels | `signoff run`, 3f8fb5d; in CI |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels | CI on a clean clone of a310de2 |
-| Gate-level runs | every run on both netlists | bank: 24 of 24 on the synthesized and final netlists (3f8fb5d); top: 24 of 24 on both (whole run at 102c184, in progress) | `signoff run` |
-| Logic proofs of the final netlists | equal to synthesis and RTL | bank: equiv, rtl, structure, crossings pass; top: pass with the corrected configuration (`signoff run --only structure,equiv,rtl,crossings`, 102c184) | `signoff run` |
-| Scan | every flop on a chain of at most 1,000, one clock a chain | shift simulation passes on the final netlists: bank 4 chains of 818; top with its banks 40 chains and 31,040 flops (the banks' 32 of 818, the top's seven core_clk chains of 681 and 682 and one cfg_clk chain of 94) | `make scan-shift-LEVEL` |
+| Core clock | 909 ps (1.1 GHz), SS 0.63 V 100 C | bank: all 36 slack items pass; setup SS +47.6, TT +104.8, FF +131.0 ps; hold SS +18.5, TT +14.7, FF +5.7 ps (both modes; shift setup +4.61 ns) (bank flow ee1d1df). Top, with the routed bank's views: setup SS -23.5 ps on 2 endpoints (bank 0's `xb_data[187]` into the merge), TT +128.4, FF +169.6; hold SS +12.1, TT +3.8, FF -17.6 ps on 58 endpoints (configuration bridge), both modes (587fa3b) | `signoff run` |
+| Placed setup at SS | within about 5% of the period | bank +66.3 ps, top +60.3 ps, TNS 0 (ca32b3b); rebuilt top +57.2 ps (a9e8cb7) | `make place-LEVEL` |
+| Setup and hold after the tree | met, 10 ps hold margin | bank SS setup +56.8, FF hold +10.0 ps, register skew 30.4 ps at FF, 1,365 hold cells (ee1d1df; +49.0, +10.0, 43.9 ps and 1,937 before); rebuilt top +39.5 and +10.0 ps, skew 29.1 ps at FF (a9e8cb7) | `make clock-LEVEL`, `runs/bank-clock-gates.rst` |
+| Setup and hold at global route | met | bank SS setup +44.9, SS hold +19.5, FF hold +1.6 ps, 2,398 hold cells (ee1d1df; +21.3, +29.3, +5.9 ps and 3,434 on 0aea5c4); top SS setup +20.6, FF hold -1.6 ps (cf4d820); no overflow | `make groute-LEVEL` |
+| Extracted setup and hold | met | bank SS setup +47.6, SS hold +18.5, FF setup +126.8, FF hold +5.7 ps (route stage, ee1d1df); top on the bank's clock-stage views SS setup -36.0 ps, FF hold -17.6 ps (cf4d820 and ade57c3); flat with the routed bank: setup +12.96 ps at SS, hold -17.96 ps at FF (TNS -732.5) | route stage reports; `make flat-timing` |
+| Detailed routing | no marker | bank: two passes, 127.3 min on 7 threads, 19,635 then 6,356 markers (ee1d1df; 5,829 on 0aea5c4), 1,878 of them in four 10 um bins of the configuration rows; top: one pass, 14,331 markers, most in the west end of the spine (ade57c3) | `make route-LEVEL`, `runs/bank-clock-gates.rst` |
+| DRC and LVS | clean | bank: drc 391 violations in 10 rule groups on 36 of 130 windows, lvs 319 shorts, router 5,573 violations (bank flow ee1d1df); top: drc 3,191 violations in 22 rule groups on 317 of 1,581 windows, router 10,220 violations, lvs not traced since the merged GDS drew the bank differently (587fa3b); with the merge settled, a scratch lvs run traced 610 shorts | `signoff run`, `runs/top-signoff.rst` |
+| Static IR drop | 0.7% in a bank, 1.8% top | bank 0.66% (4.64 mV) (bank flow ee1d1df); top 8.79% VDD, 10.46% VSS (587fa3b), all of it on the spine's two outermost rails, which had no via to the straps; the rows now stop short of them (a9e8cb7, not yet through a routed top) | `signoff run`, `runs/top-signoff.rst` |
+| Port registers against their mean arrival | within 30 ps | top: sign-off's clocks check passes, port skew 29.6 ps (587fa3b) | `signoff run` |
+| Match result to operand bus | at most 9 cycles | 9 cycles in every bench run | `signoff run`, 587fa3b |
+| Throughput | one lookup set, 1,024 bits, per cycle | 1.0 set and 1,024 bits per cycle | `signoff run`, 587fa3b |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`; in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95.0% at both levels (top 587fa3b, bank flow ee1d1df) | `signoff run`; in CI |
+| Gate-level runs | every run on both netlists | 24 of 24 at both levels on the synthesized and final netlists (bank flow ee1d1df; top 587fa3b) | `signoff run` |
+| Logic proofs of the final netlists | equal to synthesis and RTL | equiv, rtl, structure, crossings pass at both levels (bank flow ee1d1df; top 587fa3b) | `signoff run` |
+| Scan | every flop on a chain of at most 1,000, one clock a chain | shift simulation passes on the final netlists: bank 4 chains of 818; top with its banks 40 chains and 31,040 flops (3f8fb5d) | `make scan-shift-LEVEL` |
 | Reset | no control output unknown after reset | passes on the RTL, from all-X | `scripts/reset_xcheck.sh`; in CI |
-| SLVT share | at most 32% of cells | bank 3.9% of 21,860 cells, top 5.0% of 34,231 (final databases) | `make slvt-LEVEL` |
-| Bank utilization | 53% | 53.2% of the core less SRAMs and halos at placement; 61.1% after routing | `make utilization-adf_bank`, route stage report |
+| SLVT share | at most 32% of cells | bank 4.0% of 21,147 cells (route stage, ee1d1df); top 5.0% of 34,231 (587fa3b) | route stage report, `make slvt-LEVEL` |
+| Bank utilization | 53% | 53.2% of the core less SRAMs and halos at placement; 60.3% after routing (ee1d1df) | `make utilization-adf_bank`, route stage report |
 | Channels | at most 12 um | top 5.18 um; bank side channels 11.0 um | `scripts/check_floorplan.tcl`, `make utilization-adf_bank` |
-| Estimates against extraction | 5% capacitance, 10% delay | bank: wire capacitance under-estimated by 7 to 14% on M3 to M6 (M2 -1.4%); 65.5% of the 1,512 nets over 50 um within 10% of their delay on the global-route estimate, 38.0% on the placement estimate; top: 61.1% and 66.8%, M2 to M6 off by more than 5% | `make correlation-LEVEL` |
-| Stage-to-stage slack | no endpoint worse by over 15 ps | bank: 2 endpoints (1 place to clock, 1 clock to global route), none from global route to extraction; top: 18 (5, 5 and 8) | `make stage-slack-LEVEL` |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF FAIL (routing, drc, lvs, clocks, electrical), failures in `signoff/pending`; top: whole run in progress, slack, electrical, macros and lvs failed so far | `signoff run`, 3f8fb5d and 102c184 |
+| Estimates against extraction | 5% capacitance, 10% delay | bank: wire capacitance under-estimated by 7 to 14% on M3 to M6; 65.5% of the 1,512 nets over 50 um within 10% of their delay on the global-route estimate (0aea5c4); top: 61.1% and 66.8%, M2 to M6 off by more than 5% | `make correlation-LEVEL` |
+| Stage-to-stage slack | no endpoint worse by over 15 ps | bank: 2 endpoints (0aea5c4); top: 18 (cf4d820 and ade57c3) | `make stage-slack-LEVEL` |
+| Sign-off | SIGNOFF PASS at both levels | bank: not signed off, routing, drc, lvs, clocks and electrical fail (listed, so shown open) (bank flow ee1d1df); top: SIGNOFF FAIL, routing, ir, drc and levels fail, slack, electrical, macros and lvs open (587fa3b) | `signoff run`, `runs/bank-signoff.rst`, `runs/top-signoff.rst` |
 
 Cell counts: a placed bank has 17,527 cells (3,272 scan flops, 176 clock gates) plus 2,235
-taps and four SRAMs (ca32b3b), 20,159 after its tree and 21,860 routed (0aea5c4), 3,434 of them
-hold cells; the top's own logic is 29,538 cells placed, 33,444 after its tree and 34,231 routed.
+taps and four SRAMs (ca32b3b), 19,787 after its tree (200 of them buffers in front of the
+clock gates) and 21,147 routed, 2,398 of them hold cells (ee1d1df). The top's own logic is
+34,231 cells routed on its first build (587fa3b, 139,870 over all levels); the rebuilt top has
+29,422 placed and 34,581 after its tree (a9e8cb7).
 
 ## What is closed and what is open
 
@@ -63,35 +67,34 @@ Closed: the specification, interface and review documents; the reference model a
 self-checking testbench, with coverage and mutants in CI; the full RTL at both levels; the
 constraints of both modes; the flow from RTL to GDS at both levels, with scan chains stitched
 by location, regrouped by clock net and gated by `scan_en`, the buffers behind clock gates
-reduced to BUFx4, the merge built as a chain of column ORs, and the bank's clock nets that
-cross an SRAM split on their global routes; the project's reset, scan chain and scan shift
+reduced to BUFx4 and the gates brought to the registers' mean arrival, the merge built as a
+chain of column ORs, and the bank's clock nets that cross an SRAM split on their global
+routes; a whole `signoff run` of each level; the project's reset, scan chain and scan shift
 checks, in CI; RTL freeze (no run of this round called for an RTL change).
 
 Open:
-- Bank routing: 5,829 router markers after two passes, a third of them in the configuration
-  rows of the middle column; they are the drc, lvs (303 shorts) and routing failures of the
-  bank's run, and the 69 slew misses at SS sit among them. Next: spread the configuration
-  registers and their clock gates, then an ECO round on the routed database.
-- Top routing: 14,331 markers after one pass, mostly at the west end of the spine, where the
-  port registers and their repeaters sit; the second pass covered a fifth of the die in
-  33 min in an earlier run. Extracted on the bank's clock-stage views, the top misses SS
-  setup by 36.0 ps (bank 0's `xb_data` into the merge) and FF hold by 17.6 ps (configuration
-  bridge).
-- The top's whole `signoff run` was still running when these figures were written; routing,
-  ir, drc, clocks, sdc, levels and record were not in. A scratch run of its layout and timing
-  checks, on an earlier GDS with the bank's global-route layout merged in, read 8.8% IR drop
-  on VDD and 10.4% on VSS against 1.8%; that figure is not from the final layout and is not a
-  sign-off result. The top's slack misses (-23.5 ps setup, -17.6 ps hold), four repeaters over
-  the slew limit, four scan-port gates over their capacitance limit, the bank LEF it was laid
-  out with (the clock stage's) and the lvs stop on the merged bank GDS are in
-  `signoff/pending`.
+- Bank routing: 6,356 router markers after two passes, 1,878 of them in four 10 um bins of
+  the configuration rows, where the format and staging registers, their 176 gates and the
+  gates' buffers fill 76 to 86% of the rows. They are the drc, lvs (319 shorts) and routing
+  failures of the bank's run. Placement padding on those cells spread the gates that the
+  reset opens and broke global-route timing (-276.8 ps), so the next try must keep the gates'
+  enable logic together (`runs/bank-clock-gates.rst`).
+- Bank slew: 4 clock pins over 60 ps at TT behind the gates' BUFx4 branches, 32 signal pins
+  over 0.32 ns at SS; not traced yet.
+- The rebuilt top (flow of a9e8cb7: rows clear of the unconnected rails, tree and routing on the
+  routed bank's views, hold repaired to 30 ps and slew and capacitance to 20% below their limits
+  at global route, the merged GDS settled) was in its route stage at these figures; its
+  sign-off run is next. The first build's failures stand in `signoff/pending`.
+- Top routing: 14,331 markers after one pass on the first build, at the spine's west end,
+  where the port registers and their repeaters sit; not traced to a cause.
 - Estimates against extraction: the layer capacitances in `flow/lib/rc.tcl` read 7 to 14%
-  low on M3 to M6; they are to be refitted from these extractions.
-- The top's tree and repair read the views of the bank's clock stage, not of the routed bank.
-- Flat timing across the hierarchy (`runs/flat-timing.rst`): setup is met in every mode and
-  corner (func SS +12.96 ps, TT +105.78, FF +152.91 ps), hold misses inside the top at FF
-  (-17.96 ps, TNS -732.5) and TT (-13.87 ps); across a bank boundary the tightest hold is
-  +5.47 ps and the tightest setup +23.05 ps (`make flat-timing`).
+  low on M3 to M6 in the bank; they are to be refitted from these extractions.
+- Flat timing across the hierarchy was run on the first build (`runs/flat-timing.rst`): setup
+  met in every mode and corner, hold missed inside the top at FF (-17.96 ps) and TT
+  (-13.87 ps); across a bank boundary the tightest hold is +5.47 ps.
+- The bank's whole run on the flow of ee1d1df was made in a build folder outside the
+  repository's checkout, where sign-off found no lock to compare (lock N/A); CI's lock check
+  passes on a clean clone.
 - The AXI slave also uses the raw `cfg_rst_n` on its READY/VALID flops to meet the
   interface's reset edge. Bank instances are `g_bank[b].u_bank` (a generate loop), not
   `u_bank0` to `u_bank7`.
