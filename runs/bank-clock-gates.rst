@@ -119,6 +119,12 @@ arrival.
 Detailed route
 --------------
 
+The global route above was made before a later commit (ee1d1df) added an unused option to the
+shared global-route stage (``repair_design_margins``, set by the top only). The stage was run
+again with the committed script on a copy of the same clock-stage database at the same thread
+count (6), and wrote a byte-identical ``6_global.odb`` (MD5 8da65ffb50c52c65c4892adfefb07fec),
+so the detailed route below belongs to the committed flow.
+
 The route stage of this global route (two router passes, 7 threads, with the top's sign-off
 run on the other cores) took 127.3 minutes of routing:
 
