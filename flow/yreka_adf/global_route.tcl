@@ -10,13 +10,6 @@
 # The second moves the long spine wires off M2, which the cells' pins need.
 set route_layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.1}
 
-# Hold margin of the repair on the global route (ps)
-# The top's routed and extracted database missed hold at FF by 17.6 ps on 58 endpoints (the
-# configuration bridge's registers) where its global route after repair had left -1.6 ps (route
-# stage reports of the top routed on the bank's clock-stage views). Repair at global route
-# therefore aims 20 ps above the flow's 10 ps hold margin here.
-set hold_margin 30
-
 # Slew and capacitance margins of repair_design on the global route (percent)
 # On the routed and extracted top, sign-off found 4 repeater outputs over the 0.32 ns slew limit
 # at SS (0.369 ns the worst) and 4 scan-port gates over their 92.16 fF limit (106.6 fF the
@@ -24,3 +17,10 @@ set hold_margin 30
 # below and 29.6% above the extracted (scripts/correlation.tcl). Repair on the global route
 # keeps 20% below each limit.
 set repair_design_margins {-slew_margin 20 -cap_margin 20}
+
+# Hold margin
+# The routed top missed hold at FF by 17.6 ps on 58 endpoints of the configuration bridge
+# (cfg_clk at 297 ps against core_clk at 399 ps at FF) where its global route had left
+# -1.6 ps. A trial that repaired hold to 30 ps here found 6,981 of the 10,888 endpoints under
+# that margin and was stopped before its buffers went in; the flow's 10 ps stays, and the
+# bridge's two trees are to be matched at FF as well as at SS.
