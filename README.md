@@ -82,8 +82,8 @@ Open:
 - Bank slew: 4 clock pins over 60 ps at TT behind the gates' BUFx4 branches, 32 signal pins
   over 0.32 ns at SS; not traced yet.
 - The rebuilt top (flow of a9e8cb7: rows clear of the unconnected rails, tree and routing on the
-  routed bank's views, hold repaired to 30 ps and slew and capacitance to 20% below their limits
-  at global route, the merged GDS settled) was in its route stage at these figures; its
+  routed bank's views, slew and capacitance repaired to 20% below their limits at global
+  route, the merged GDS settled) was in its route stage at these figures; its
   sign-off run is next. The first build's failures stand in `signoff/pending`.
 - Top routing: 14,331 markers after one pass on the first build, at the spine's west end,
   where the port registers and their repeaters sit; not traced to a cause.
