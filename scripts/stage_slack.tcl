@@ -23,12 +23,12 @@ set view_stage {
 }
 
 # The top reads the bank's views as its stages do: the placed bank's up to placement and the
-# bank clock stage's from the clock tree on.
+# routed bank's from the clock tree on.
 set view_bank_views {
   place abstract_place
-  clock abstract_clock
-  global_route abstract_clock
-  extracted abstract_clock
+  clock abstract
+  global_route abstract
+  extracted abstract
 }
 
 # An endpoint that meets its stage margin may fail that margin by at most this much at the
