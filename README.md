@@ -46,13 +46,13 @@ ca32b3b, unchanged since), routed and signed off in a build folder of its own.
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95.0% at both levels (top 587fa3b, bank flow ee1d1df) | `signoff run`; in CI |
 | Gate-level runs | every run on both netlists | 24 of 24 at both levels on the synthesized and final netlists (bank flow ee1d1df; top 587fa3b) | `signoff run` |
 | Logic proofs of the final netlists | equal to synthesis and RTL | equiv, rtl, structure, crossings pass at both levels (bank flow ee1d1df; top 587fa3b) | `signoff run` |
-| Scan | every flop on a chain of at most 1,000, one clock a chain | shift simulation passes on the final netlists: bank 4 chains of 818; top with its banks 40 chains and 31,040 flops (3f8fb5d) | `make scan-shift-LEVEL` |
+| Scan | every flop on a chain of at most 1,000, one clock a chain | shift simulation passes on the final netlists: bank 4 chains of 818 (ee1d1df); top with its banks 40 chains and 31,040 flops (first build, 3f8fb5d) | `make scan-shift-LEVEL` |
 | Reset | no control output unknown after reset | passes on the RTL, from all-X | `scripts/reset_xcheck.sh`; in CI |
 | SLVT share | at most 32% of cells | bank 4.0% of 21,147 cells (route stage, ee1d1df); top 5.0% of 34,231 (587fa3b) | route stage report, `make slvt-LEVEL` |
 | Bank utilization | 53% | 53.2% of the core less SRAMs and halos at placement; 60.3% after routing (ee1d1df) | `make utilization-adf_bank`, route stage report |
 | Channels | at most 12 um | top 5.18 um; bank side channels 11.0 um | `scripts/check_floorplan.tcl`, `make utilization-adf_bank` |
-| Estimates against extraction | 5% capacitance, 10% delay | bank: wire capacitance under-estimated by 7 to 14% on M3 to M6; 65.5% of the 1,512 nets over 50 um within 10% of their delay on the global-route estimate (0aea5c4); top: 61.1% and 66.8%, M2 to M6 off by more than 5% | `make correlation-LEVEL` |
-| Stage-to-stage slack | no endpoint worse by over 15 ps | bank: 2 endpoints (0aea5c4); top: 18 (cf4d820 and ade57c3) | `make stage-slack-LEVEL` |
+| Estimates against extraction | 5% capacitance, 10% delay | bank: wire capacitance under-estimated by 7 to 14% on M3 to M6 (M3 -14.1%); 63.0% of the 1,518 nets over 50 um within 10% of their delay on the global-route estimate, 37.1% on the placement estimate (ee1d1df); top: 61.1% and 66.8%, M2 to M6 off by more than 5% (first build) | `make correlation-LEVEL` |
+| Stage-to-stage slack | no endpoint worse by over 15 ps | bank: met, no endpoint from placement to the tree, to global route or to extraction (ee1d1df; 2 on 0aea5c4); top: 18 (first build, cf4d820 and ade57c3) | `make stage-slack-LEVEL` |
 | Sign-off | SIGNOFF PASS at both levels | bank: not signed off, routing, drc, lvs, clocks and electrical fail (listed, so shown open) (bank flow ee1d1df); top: SIGNOFF FAIL, routing, ir, drc and levels fail, slack, electrical, macros and lvs open (587fa3b) | `signoff run`, `runs/bank-signoff.rst`, `runs/top-signoff.rst` |
 
 Cell counts: a placed bank has 17,527 cells (3,272 scan flops, 176 clock gates) plus 2,235
