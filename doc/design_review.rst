@@ -116,7 +116,7 @@ last column gives what the covering runs have shown so far, and what has not run
        run passes every slack item at SS, TT and FF in both modes (3f8fb5d); the top, extracted
        on the bank's clock-stage views, misses SS setup by 36.0 ps on bank 0's ``xb_data`` into
        the merge (6 endpoints, route stage report); its sign-off slack with the routed bank's
-       views misses by 23.5 ps on 2 endpoints of that path (whole run at 102c184), and flat
+       views misses by 23.5 ps on 2 endpoints of that path (whole run at 587fa3b), and flat
        timing meets it by 12.96 ps. Bench latency 9 in every run.
    * - R9
      - medium (reported high)
@@ -131,7 +131,8 @@ last column gives what the covering runs have shown so far, and what has not run
      - Placed port paths meet at SS with ideal clocks. The top's clock stage puts the port
        registers of each edge on taps of their own: on a trial copy of the placed top they sat
        15.1 ps before to 20.0 ps after their mean at SS, and 10.7 ps before to 17.3 ps after
-       at FF. The top's sign-off clock check was running when this table was written.
+       at FF. The top's whole sign-off run (587fa3b) passes its clocks check, with the port
+       registers' skew at 29.6 ps against 30.
    * - R10
      - low
      - Two 98 um bank rows, a 100 um spine and two edge channels give 304 to 308 um, not the 300 um
