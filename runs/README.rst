@@ -226,7 +226,7 @@ minutes; a clean build routes the top again with the same settings.
      - 61.1% after routing
    * - top, global route of cf4d820, one router pass (route stage of ade57c3), finish at 3f8fb5d (`flat-timing`_)
      - yreka_adf
-     - GDS on the bank's clock-stage views; sign-off running
+     - GDS on the bank's clock-stage views; its whole sign-off run is the next row
      - -36.0 extracted
      - -78.6
      - -17.6 at FF
