@@ -251,6 +251,15 @@ minutes; a clean build routes the top again with the same settings.
      - 0
      - 6,356 router markers
      - 60.3% after routing, 2,398 hold cells
+   * - top rebuilt on the routed bank's views, rows clear of the unconnected rails, commit a9e8cb7 and later (`top-signoff`_)
+     - yreka_adf
+     - clock tree, global route, one router pass
+     - -26.8 extracted (+18.2 at global route)
+     - -26.8
+     - -18.3 at FF extracted (TNS -880.2; +2.0 at global route)
+     - 0
+     - 13,630 router markers
+     - 8.8%, 35,400 cells
    * - bank, the same with placement padding in the configuration rows (`bank-clock-gates`_)
      - adf_bank
      - global route (trial, dropped)

@@ -73,3 +73,27 @@ items pass, and ``shorts`` fails:
 
 The top's router left 14,331 markers after its one pass, and these shorts were not yet traced
 to them one by one.
+
+The top rebuilt
+---------------
+
+With the changes above (rows clear of the unconnected rails; tree, routing and finish on the
+routed bank's views of the flow of ee1d1df; repair_design 20% below the slew and capacitance
+limits at global route; the flow's 10 ps hold margin), the top was built again from its
+floorplan in a build folder of its own (8 threads). From the stage reports:
+
+::
+
+  place          29,422 cells, SS setup +57.2 ps
+  clock          64 gates balanced (offset -14.1 ps mean before, -2.5 after), 34,581 cells,
+                 SS setup +39.5, FF hold +10.0 ps, register skew 29.1 ps at FF
+  global route   SS setup +18.2, SS hold +27.9, FF hold +2.0 ps, no overflow
+  route          one pass, 57.3 min, 13,630 markers (14,331 on the first build)
+                 extracted: SS setup -26.8 ps (TNS -26.8), FF hold -18.3 ps (TNS -880.2)
+                 35,400 cells, 5.1% SLVT
+
+A trial of a 30 ps hold margin at global route found 6,981 of the 10,888 endpoints under it and
+was stopped before its buffers went in. So the configuration bridge's hold at FF still falls by
+about 20 ps from global route to extraction; its two clock trees are matched at SS and stand
+102 ps apart at FF (297 and 399 ps on the first build), which is to be fixed in the tree. The
+rebuilt top's whole sign-off run had not been made when this was written.

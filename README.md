@@ -20,8 +20,10 @@ whole run (commit 587fa3b, on its first build, laid out with the bank's clock-st
 says SIGNOFF FAIL: routing, IR drop, drc and levels fail, and slack, electrical, macros and
 lvs are open. Its causes were traced and the flow changed for each (IR drop: rails without
 vias; lvs: a GDS merge that drew cells twice; macros and hold: the bank views it was built
-on); the top rebuilt with those changes was in its route stage when these figures were
-written and has not been through sign-off.
+on); the top rebuilt with those changes was routed when these figures were written and has
+not been through sign-off: routed in one pass it left 13,630 markers
+(14,331 before), and extracted it misses SS setup by 26.8 ps on one endpoint and FF hold by
+18.3 ps in the configuration bridge (route stage, `runs/top-signoff.rst`).
 
 ## Targets and results
 
@@ -34,9 +36,9 @@ ca32b3b, unchanged since), routed and signed off in a build folder of its own.
 | Core clock | 909 ps (1.1 GHz), SS 0.63 V 100 C | bank: all 36 slack items pass; setup SS +47.6, TT +104.8, FF +131.0 ps; hold SS +18.5, TT +14.7, FF +5.7 ps (both modes; shift setup +4.61 ns) (bank flow ee1d1df). Top, with the routed bank's views: setup SS -23.5 ps on 2 endpoints (bank 0's `xb_data[187]` into the merge), TT +128.4, FF +169.6; hold SS +12.1, TT +3.8, FF -17.6 ps on 58 endpoints (configuration bridge), both modes (587fa3b) | `signoff run` |
 | Placed setup at SS | within about 5% of the period | bank +66.3 ps, top +60.3 ps, TNS 0 (ca32b3b); rebuilt top +57.2 ps (a9e8cb7) | `make place-LEVEL` |
 | Setup and hold after the tree | met, 10 ps hold margin | bank SS setup +56.8, FF hold +10.0 ps, register skew 30.4 ps at FF, 1,365 hold cells (ee1d1df; +49.0, +10.0, 43.9 ps and 1,937 before); rebuilt top +39.5 and +10.0 ps, skew 29.1 ps at FF (a9e8cb7) | `make clock-LEVEL`, `runs/bank-clock-gates.rst` |
-| Setup and hold at global route | met | bank SS setup +44.9, SS hold +19.5, FF hold +1.6 ps, 2,398 hold cells (ee1d1df; +21.3, +29.3, +5.9 ps and 3,434 on 0aea5c4); top SS setup +20.6, FF hold -1.6 ps (cf4d820); no overflow | `make groute-LEVEL` |
-| Extracted setup and hold | met | bank SS setup +47.6, SS hold +18.5, FF setup +126.8, FF hold +5.7 ps (route stage, ee1d1df); top on the bank's clock-stage views SS setup -36.0 ps, FF hold -17.6 ps (cf4d820 and ade57c3); flat with the routed bank: setup +12.96 ps at SS, hold -17.96 ps at FF (TNS -732.5) | route stage reports; `make flat-timing` |
-| Detailed routing | no marker | bank: two passes, 127.3 min on 7 threads, 19,635 then 6,356 markers (ee1d1df; 5,829 on 0aea5c4), 1,878 of them in four 10 um bins of the configuration rows; top: one pass, 14,331 markers, most in the west end of the spine (ade57c3) | `make route-LEVEL`, `runs/bank-clock-gates.rst` |
+| Setup and hold at global route | met | bank SS setup +44.9, SS hold +19.5, FF hold +1.6 ps, 2,398 hold cells (ee1d1df; +21.3, +29.3, +5.9 ps and 3,434 on 0aea5c4); top SS setup +20.6, FF hold -1.6 ps (cf4d820), rebuilt top +18.2 and +2.0 ps (440b38b); no overflow | `make groute-LEVEL` |
+| Extracted setup and hold | met | bank SS setup +47.6, SS hold +18.5, FF setup +126.8, FF hold +5.7 ps (route stage, ee1d1df); top on the bank's clock-stage views SS setup -36.0 ps, FF hold -17.6 ps (cf4d820 and ade57c3); rebuilt top SS setup -26.8 ps (one endpoint), FF hold -18.3 ps (TNS -880.2) (440b38b); flat with the routed bank: setup +12.96 ps at SS, hold -17.96 ps at FF (TNS -732.5) | route stage reports; `make flat-timing` |
+| Detailed routing | no marker | bank: two passes, 127.3 min on 7 threads, 19,635 then 6,356 markers (ee1d1df; 5,829 on 0aea5c4), 1,878 of them in four 10 um bins of the configuration rows; top: one pass, 14,331 markers, most in the west end of the spine (ade57c3); rebuilt top one pass, 57.3 min on 8 threads, 13,630 markers (440b38b) | `make route-LEVEL`, `runs/bank-clock-gates.rst` |
 | DRC and LVS | clean | bank: drc 391 violations in 10 rule groups on 36 of 130 windows, lvs 319 shorts, router 5,573 violations (bank flow ee1d1df); top: drc 3,191 violations in 22 rule groups on 317 of 1,581 windows, router 10,220 violations, lvs not traced since the merged GDS drew the bank differently (587fa3b); with the merge settled, a scratch lvs run traced 610 shorts | `signoff run`, `runs/top-signoff.rst` |
 | Static IR drop | 0.7% in a bank, 1.8% top | bank 0.66% (4.64 mV) (bank flow ee1d1df); top 8.79% VDD, 10.46% VSS (587fa3b), all of it on the spine's two outermost rails, which had no via to the straps; the rows now stop short of them (a9e8cb7, not yet through a routed top) | `signoff run`, `runs/top-signoff.rst` |
 | Port registers against their mean arrival | within 30 ps | top: sign-off's clocks check passes, port skew 29.6 ps (587fa3b) | `signoff run` |
@@ -59,7 +61,7 @@ Cell counts: a placed bank has 17,527 cells (3,272 scan flops, 176 clock gates) 
 taps and four SRAMs (ca32b3b), 19,787 after its tree (200 of them buffers in front of the
 clock gates) and 21,147 routed, 2,398 of them hold cells (ee1d1df). The top's own logic is
 34,231 cells routed on its first build (587fa3b, 139,870 over all levels); the rebuilt top has
-29,422 placed and 34,581 after its tree (a9e8cb7).
+29,422 placed, 34,581 after its tree and 35,400 routed (440b38b).
 
 ## What is closed and what is open
 
@@ -81,10 +83,12 @@ Open:
   enable logic together (`runs/bank-clock-gates.rst`).
 - Bank slew: 4 clock pins over 60 ps at TT behind the gates' BUFx4 branches, 32 signal pins
   over 0.32 ns at SS; not traced yet.
-- The rebuilt top (flow of a9e8cb7: rows clear of the unconnected rails, tree and routing on the
-  routed bank's views, slew and capacitance repaired to 20% below their limits at global
-  route, the merged GDS settled) was in its route stage at these figures; its
-  sign-off run is next. The first build's failures stand in `signoff/pending`.
+- The rebuilt top (flow of 440b38b: rows clear of the unconnected rails, tree and routing on
+  the routed bank's views, slew and capacitance repaired to 20% below their limits at global
+  route, the merged GDS settled): one router pass left 13,630 markers, and extracted it misses
+  SS setup by 26.8 ps on one endpoint and FF hold by 18.3 ps (TNS -880.2 ps) in the
+  configuration bridge, whose cfg_clk and core_clk trees are matched at SS but not at FF. Its
+  whole sign-off run is next; the first build's failures stand in `signoff/pending`.
 - Top routing: 14,331 markers after one pass on the first build, at the spine's west end,
   where the port registers and their repeaters sit; not traced to a cause.
 - Estimates against extraction: the layer capacitances in `flow/lib/rc.tcl` read 7 to 14%
