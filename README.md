@@ -13,17 +13,18 @@ lookups never stall.
 
 The design is **not signed off**. Both levels go from RTL to GDS and each has had a whole
 `signoff run`; every failure is listed in `signoff/pending` with its figure. The bank's flow
-now balances its clock gates against the register tree (commit ee1d1df) and its last whole
-run, on that flow, meets every slack item and the IR limit but fails routing, drc, lvs,
-clock slew and signal slew, all at the router's markers in the configuration rows. The top's
-whole run (commit 587fa3b, on its first build, laid out with the bank's clock-stage views)
-says SIGNOFF FAIL: routing, IR drop, drc and levels fail, and slack, electrical, macros and
-lvs are open. Its causes were traced and the flow changed for each (IR drop: rails without
-vias; lvs: a GDS merge that drew cells twice; macros and hold: the bank views it was built
-on); the top rebuilt with those changes was routed when these figures were written and has
-not been through sign-off: routed in one pass it left 13,630 markers
-(14,331 before), and extracted it misses SS setup by 26.8 ps on one endpoint and FF hold by
-18.3 ps in the configuration bridge (route stage, `runs/top-signoff.rst`).
+now balances its clock gates against the register tree (commit ee1d1df), and its last whole
+run, on that flow, meets every slack item and the IR limit but fails routing, drc and lvs
+(router markers, a third of them in the configuration rows) and clock and signal slew (not
+traced yet). The top's whole run (commit 587fa3b, on its first build, laid out with the
+bank's clock-stage views) says SIGNOFF FAIL: routing, IR drop, drc and levels fail, and
+slack, electrical, macros and lvs are open. The flow was changed for three of the causes
+that were traced: the IR drop (two rails without vias), the lvs stop (a GDS merge that drew
+cells twice) and the macros check (the bank views the top was built on). The top rebuilt
+with those changes was routed when these figures were written and has not been through
+sign-off: one router pass left 13,630 markers (14,331 before), and extracted it misses SS
+setup by 26.8 ps on one endpoint and FF hold by 18.3 ps in the configuration bridge, whose
+two clock trees are matched at SS but not at FF (route stage, `runs/top-signoff.rst`).
 
 ## Targets and results
 
