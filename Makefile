@@ -21,21 +21,21 @@ blackboxes_yreka_adf := adf_bank
 
 # Inputs shared by every OpenROAD stage of a level, the top's including the bank's views.
 # The top is placed with the placed bank's views, which have the routed bank's outline and
-# pins, so that it can start while the bank routes; its tree and routing read the views of
-# the bank's clock stage, and its ECO stage and finish the routed bank's, as sign-off and flat
-# timing do. A top built on the clock stage's views with no ECO missed hold by 17.6 ps at FF on
-# the routed bank's views; the ECO stage now repairs on them. Every bank view covers the whole
-# die with its obstructions, so the LEFs of the three stages agree. The floorplan and power
-# stages also read the level's own script.
+# pins, so that it can start while the bank routes. Its tree, routing, ECO and finish read the
+# routed bank's views, as sign-off and flat timing do: the clock stage's views put the bank's
+# mean clock insertion 30.5 ps later at SS and 34.3 ps later at FF than the routed bank's
+# (bank of 68785a2), so a tree balanced to them clocks every bank early against the top.
+# Every bank view covers the whole die with its obstructions, so the LEFs of the stages agree.
+# The floorplan and power stages also read the level's own script.
 flow_lib := $(wildcard flow/lib/*.tcl)
 bank_views = build/adf_bank/$(1)/adf_bank.lef \
   $(foreach corner,$(CORNERS),build/adf_bank/$(1)/adf_bank_$(corner).lib)
 front_views_yreka_adf := $(call bank_views,abstract_place)
-tree_views_yreka_adf := $(call bank_views,abstract_clock)
+tree_views_yreka_adf := $(call bank_views,abstract)
 views_yreka_adf := $(call bank_views,abstract)
 empty :=
 front_env_yreka_adf := $(empty) BANK_VIEWS=abstract_place
-tree_env_yreka_adf := $(empty) BANK_VIEWS=abstract_clock
+tree_env_yreka_adf :=
 back_env_yreka_adf :=
 front_inputs = $(flow_lib) flow/$(1)/setup.tcl constraints/$(1).func.sdc $(front_views_$(1))
 tree_inputs = $(flow_lib) flow/$(1)/setup.tcl constraints/$(1).func.sdc $(tree_views_$(1))

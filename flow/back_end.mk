@@ -1,10 +1,7 @@
 # Clock tree, routing and finish
 
-# The top's tree, global route and detailed route are built against the views of the bank's
-# clock stage, so that they go ahead while the bank routes; its ECO stage and finish read the
-# routed bank's views, as sign-off and flat timing do, and the ECO repairs on them what the
-# bank's routing moved (flow/stages/eco.tcl).
-clock-yreka_adf: abstract-clock-adf_bank
+# The top's tree and everything after it read the routed bank's views (Makefile).
+clock-yreka_adf: abstract-adf_bank
 eco-yreka_adf: abstract-adf_bank
 
 clock-%: place-%

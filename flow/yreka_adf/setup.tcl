@@ -2,9 +2,9 @@
 
 # Bank views
 # The hardened bank is read as its abstract, with one Liberty view per corner: the placed
-# bank's up to placement (BANK_VIEWS=abstract_place), the bank's clock stage's for the tree
-# and routing (BANK_VIEWS=abstract_clock), then, without BANK_VIEWS, the routed bank's (the
-# ECO stage and finish).
+# bank's up to placement (BANK_VIEWS=abstract_place), then, without BANK_VIEWS, the routed
+# bank's from the tree on. A stage may name another view folder in BANK_VIEWS (the bank's
+# clock stage writes abstract_clock).
 set bank_abstract build/adf_bank/abstract
 if {[info exists ::env(BANK_VIEWS)]} {
   set bank_abstract build/adf_bank/$::env(BANK_VIEWS)
