@@ -76,6 +76,10 @@ rc-fit:
 	  --level yreka_adf build/yreka_adf/reports/rc_fit_nets.tsv build/yreka_adf/6_final.spef \
 	  --out flow/lib/rc_fit.tcl
 
+# Router markers against the global route's layer use and the cell density (a report)
+route-map-%: route-%
+	LEVEL=$* openroad -python -exit scripts/route_map.py
+
 stage-slack-%: route-%
 	LEVEL=$* tclsh scripts/stage_slack.tcl
 

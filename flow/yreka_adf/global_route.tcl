@@ -8,7 +8,16 @@
 #   0.25 on M2-M3, 0.15 on M4-M7: M2 56.7%, M4 41.1%, M6 16.9% used
 #   0.5 on M2, 0.3 on M3, 0.1 on M4-M7: M2 56.0%, M4 54.3%, M6 21.2% used, a third less M2
 # The second moves the long spine wires off M2, which the cells' pins need.
-set route_layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.1}
+#
+# Calibrated against the router (scripts/route_map.py): on the first router pass of the top of
+# deb7d51 (13,881 markers; global route with the second setting), bins of 10 x 5 um with more
+# than 40% of their M2 tracks in the guides held 12 to 67 markers each against 0.4 to 2.5
+# below, M3 rose from 3.5 a bin at 20 to 30% to 25 at 60 to 70%, M4 held 5 to 9 a bin at 50 to
+# 80%, and M6 stayed under 1.5 a bin up to 70%. So the long wire moves from M2 and M4 to M6.
+# A trial global route of the tree-stage database of deb7d51 with the setting below had no
+# overflow; bins with M2 over 40% fell from 145 to 52 and bins with M4 over 60% from 423 to
+# 28, while M6 (from 25.5% to 53.1% of its derated capacity) went over 60% in 260 bins.
+set route_layer_adjustments {M2 0.65 M3 0.45 M4 0.3 M5-M7 0.1}
 
 # Slew and capacitance margins of repair_design on the global route (percent)
 # On the routed and extracted top, sign-off found 4 repeater outputs over the 0.32 ns slew limit
