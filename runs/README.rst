@@ -331,7 +331,17 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
      - 0
      - 13,881 router violations after the first pass (77.9 min on 6 threads); 10,556 at 30% of the second, 40 min in
      - 8.6% after the tree, 34,648 cells
+   * - top on the routed bank's views and the calibrated global route (`top-route-calibration`_), commit aef2bc6
+     - yreka_adf
+     - detailed route, stopped after the eighth pass
+     - +13.4 at global route (+39.3 after the tree, +60.6 placed)
+     - 0
+     - +9.2 at FF at global route (+10.0 after the tree)
+     - 0
+     - 11,013 router markers after the first pass (33.7 min on 13 threads), 160 after the eighth (2 h 35 min), 159 of them Rect Only on the trunk's wide wires
+     - 8.5% after the tree, 34,077 cells
 
+.. _top-route-calibration: top-route-calibration.rst
 .. _bank-place-bank-id: bank-place-bank-id.rst
 .. _bank-clock-and-trial-route: bank-clock-and-trial-route.rst
 .. _top-global-route-config-answers: top-global-route-config-answers.rst

@@ -1,0 +1,106 @@
+Top: routed bank views from the tree on, and the global route calibrated against the router
+==========================================================================================
+
+Two changes, both made before the top's detailed route of this round.
+
+The bank's views
+----------------
+
+The top's tree, global route and detailed route read the bank's clock-stage views
+(``abstract_clock``), and only its ECO stage and finish the routed bank's. The two Liberty
+views of the signed-off bank (flow of 68785a2) give these clock-tree arcs on ``core_clk``, in
+ps (read from ``build/adf_bank/abstract_clock/`` and ``build/adf_bank/abstract/``):
+
+::
+
+  corner   clock-stage views (min, max)   routed views (min, max)   midpoint moves
+  SS       151.1, 280.1                   126.7, 243.4              -30.5
+  TT       121.7, 234.6                    99.9, 190.7              -32.8
+  FF       105.1, 209.9                    84.8, 161.6              -34.3
+
+The top's tree balances its trunk to that midpoint (``bank_insertion`` in
+``flow/yreka_adf/clock.tcl``), so a tree built on the clock-stage views clocks each bank about
+30 ps early against the top's own registers once the routed views are read, which moves hold
+and setup on every path across a bank edge by that much. Since the bank is signed off, every
+stage of the top from the tree on now reads the routed bank's views (``Makefile``,
+``flow/back_end.mk``). The top was rebuilt from the floorplan (commit 4c55d3e, 13 threads):
+
+::
+
+  placement   SS setup +60.6 ps, 29,391 cells (as before: placement reads the placed views)
+  tree        SS setup +39.3 ps, hold SS +25.9, FF +10.0 ps; 34,077 cells (34,648 before)
+              SS insertion 579.5 to 640.6 ps; bridge core_clk 356.4 / cfg_clk 357.5 ps at FF
+  global      SS setup +21.2 ps, FF hold +9.7 ps, no overflow (first derating)
+
+Markers against the global route
+--------------------------------
+
+``scripts/route_map.py`` reads a detailed router's marker report against the global route's
+guides by bin of 10 x 5 um. On the first router pass of the top of deb7d51 (13,881 markers;
+global route with M2 0.5, M3 0.3, M4 to M7 0.1; scratch run on 12 threads), over the 1,029 bins
+that lie at least half on rows:
+
+::
+
+  markers per bin by the share of the layer's tracks in the guides
+  M2  10-20%: 0.4   20-30%: 1.4   30-40%: 2.5   40-50%: 12.2   50-60%: 34.7   60-70%: 67.3
+  M3  10-20%: 0.9   20-30%: 3.5   30-40%: 7.5   40-50%: 14.0   50-60%: 17.5   60-70%: 25.0
+  M4  30-40%: 2.0   40-50%: 2.9   50-60%: 5.3   60-70%: 6.8    70-80%: 8.6
+  M5  0-10%: 0.5    10-20%: 0.6   20-30%: 3.1
+  M6  20-30%: 0.2   30-40%: 0.6   40-50%: 0.7   50-60%: 0.8    60-70%: 1.4
+  all markers per bin by the cells' share of the bin
+  0-5%: 4.7   10-15%: 11.9   20-25%: 29.3   30-35%: 61.4   40-45%: 51.0
+
+  densest bins: (50, 170) 245 markers, cells 43%, guides M2 69% M3 62% M4 71% M6 55%
+                (70, 170) 215 markers, cells 37%, guides M2 66% M3 51% M4 68% M6 59%
+
+On M2 the router fails once the guides take 40% of its tracks, the more so where cells take
+a third of the bin: the west end's middle band, where the configuration logic, the bridge and
+the match-result port registers sit, carries long M2 wire through its pin access. M6 routes
+nearly clean up to 70%. The global route put 56.8% of M4's derated capacity and 25.6% of M6's
+to use, so the long east-west wire belongs on M6, and M2 is left to the pins.
+
+A trial global route of the same tree-stage database (2 threads, overflow allowed, no repair)
+with M2 0.65, M3 0.45, M4 0.3 and M5 to M7 0.1 had no overflow in 1 min 31 s, with 1.5% more
+wire. Counted by a scratch script over the 1,020 spine bins:
+
+::
+
+  bins with                old setting   new setting
+  M2 over 40%              145           52
+  M3 over 30%              114           114
+  M4 over 60%              423           28
+  M6 over 60%              43            260
+  derated use M2/M4/M6     56.9/56.8/25.5%   56.8/62.0/53.1%
+
+That setting is now the top's (``flow/yreka_adf/global_route.tcl``, commit aef2bc6). Its
+global-route stage on the routed bank's views: SS setup +13.4 ps, hold SS +30.5, FF +9.2 ps,
+no overflow; derated use M2 56.4%, M3 24.6%, M4 61.6%, M5 14.7%, M6 53.8%, M7 0.35%.
+
+The router on the calibrated global route
+-----------------------------------------
+
+Route stage of commit aef2bc6, 13 threads, router to its own end. Markers after each pass
+(the router's own counts in the stage log):
+
+::
+
+  pass        0       1      2      3     4     5     6     7
+  markers     11,013  1,402  1,084  314   194   172   162   160
+  minutes     33.7    ~48    ~25    ~20   ~8    7.2   ~6    6.2
+
+The first pass took 33.7 minutes where the top of deb7d51 took 51.1 minutes on 12 threads for
+13,881 markers. Its markers by layer (stage log): M2 3,557, M4 2,880, M3 1,351, M6 1,187,
+M5 948, and by type eolKeepOut 2,771, Recheck 2,711, Short 2,057, Metal Spacing 1,596,
+CutSpcTbl 897, Rect Only 546. After the eighth pass 159 of the 160 markers were Rect Only
+(M5 87, M4 66, M2 6) and one was M5 spacing; three passes had removed 12 markers. The stage
+was stopped there, since the router would have gone on to its 64th pass at about 6 minutes
+each, and a stopped router writes nothing, so this run left no database or marker report.
+
+Every Rect Only marker of the first pass on the top of deb7d51 (515) lay on a net of the
+trunk rule ``clock_trunk``: the core_clk and cfg_clk trunk, bank, column, bridge and delay
+nets (from its ``route_drc.rpt``, read by a short script). That rule doubles width and
+spacing on every layer; the kit's M2 to M7 are RECTONLY in its technology LEF, and a wire of
+double width that ends in a via of default enclosure is not a rectangle. The route stage of
+the top now keeps the double spacing at the layers' own width on M2 to M5 (M6 and M7 keep the
+double width) and ends after the tenth pass (``flow/yreka_adf/route.tcl``).

@@ -17,11 +17,13 @@ The **bank partition `adf_bank` is signed off**: a whole `signoff run signoff/ad
 in the checkout, with the lock compared, says SIGNOFF PASS (28 checks passed, 6 not
 applicable) on the bank built from synthesis to GDS by the flow of commit 68785a2 (run of
 2026-12-21, `runs/bank-gate-twins.rst`). **The top `yreka_adf`, and so the design, is not
-signed off**: the top on the current flow has been placed, clocked and globally routed on
-the bank's clock-stage views, but its detailed route did not converge (13,881 router
-violations after a first pass of 78 minutes, stopped in the second), so it has no routed
-database, no GDS and no sign-off run on this bank. Its figures below come from the previous
-top builds (flows of 440b38b and 587fa3b), on older banks.
+signed off**: the top on the current flow (commit aef2bc6) is placed, clocked and globally
+routed on the routed bank's views, with its global route calibrated against the router's
+markers; its detailed router went from 11,013 markers after the first pass to 160 after the
+eighth, nearly all Rect Only on the clock trunk's double-width wires, and was stopped there,
+so it has no routed database, no GDS and no sign-off run on this bank yet
+(`runs/top-route-calibration.rst`). Its routed and signed-off figures below come from the
+previous top builds (flows of 440b38b and 587fa3b), on older banks.
 
 ## Targets and results
 
@@ -30,16 +32,17 @@ is the bank built from synthesis to GDS with the flow of commit 68785a2 and sign
 whole `signoff run -j 10 --record` in the checkout (lock compared; `runs/signoff.csv`);
 "rebuilt top" is the top built with the flow of 440b38b on an earlier bank, through a scratch
 `signoff run --only layout,timing,lvs`; "top deb7d51" is the top on the current flow, which
-reached global route.
+reached global route; "top aef2bc6" is the top on the routed bank's views with the calibrated
+global route (`runs/top-route-calibration.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 909 ps (1.1 GHz), SS 0.63 V 100 C | bank: setup SS +38.1, TT +127.7, FF +147.2 ps; hold SS +35.2, TT +19.2, FF +10.3 ps, both modes; shift setup +4.65 ns (bank 68785a2). Rebuilt top with an older bank's views: setup SS -26.8 ps on 1 endpoint, hold FF -18.3 ps on 146 endpoints | `signoff run` |
 | Placed setup at SS | within about 5% of the period | bank +65.8 ps (bank 68785a2); top +60.6 ps (top deb7d51) | `make place-LEVEL` |
-| Setup and hold after the tree | met, 10 ps hold margin | bank SS +35.3, FF hold +8.6 ps, 113 twin gates, 289 gates on 45 cluster buffers (bank 68785a2); top SS +40.6, FF hold +10.0 ps, FF skew 36.9 ps (top deb7d51) | `make clock-LEVEL`, `runs/bank-gate-twins.rst` |
-| Setup and hold at global route | met | bank SS -81.7 ps (TNS -223.2) through nets detoured around SRAM 2, FF hold +8.3 ps, no overflow (bank 68785a2); top SS +18.5, FF hold +8.8 ps, no overflow (top deb7d51) | `make groute-LEVEL` |
+| Setup and hold after the tree | met, 10 ps hold margin | bank SS +35.3, FF hold +8.6 ps, 113 twin gates, 289 gates on 45 cluster buffers (bank 68785a2); top SS +39.3, FF hold +10.0 ps, FF skew 34.7 ps, 34,077 cells (top aef2bc6) | `make clock-LEVEL`, `runs/bank-gate-twins.rst` |
+| Setup and hold at global route | met | bank SS -81.7 ps (TNS -223.2) through nets detoured around SRAM 2, FF hold +8.3 ps, no overflow (bank 68785a2); top SS +13.4, FF hold +9.2 ps, no overflow (top aef2bc6) | `make groute-LEVEL` |
 | Extracted setup and hold | met | bank route stage SS -56.1, FF hold +7.2 ps; after the ECO stage +37.9 and +10.3 ps (bank 68785a2); rebuilt top SS -26.8, FF hold -18.3 ps (440b38b); flat timing of the first build: setup +12.96 ps at SS, hold -17.96 ps at FF | route and ECO stage reports; `make flat-timing` |
-| Detailed routing | no marker | bank: the router ran to its own end, 15,293 markers after the first pass and none after the eighth, 50.5 min on 8 threads; the ECO stage's route of the changed nets ended with none in 29.1 min; sign-off's routing check passes (bank 68785a2). Top deb7d51: 13,881 violations after the first pass (77.9 min on 6 threads), stopped in the second | `make route-LEVEL`, `runs/bank-gate-twins.rst` |
+| Detailed routing | no marker | bank: the router ran to its own end, 15,293 markers after the first pass and none after the eighth, 50.5 min on 8 threads; the ECO stage's route of the changed nets ended with none in 29.1 min; sign-off's routing check passes (bank 68785a2). Top aef2bc6: 11,013 markers after the first pass (33.7 min on 13 threads; 13,881 in 51 min before the calibration), 160 after the eighth (159 Rect Only on the trunk's wide wires), stopped there | `make route-LEVEL`, `runs/bank-gate-twins.rst` |
 | DRC and LVS | clean | bank: drc clean on all 258 rules (29,809 markers in rules that stock blocks break too), lvs clean (bank 68785a2); rebuilt top: lvs 595 shorts, drc not run (440b38b); first build drc 3,191 violations (587fa3b) | `signoff run` |
 | Static IR drop | 0.7% in a bank, 1.8% top | bank 0.230% VDD (1.61 mV), 0.225% VSS, with M5 straps at 2.16 um (bank 68785a2; 1.24% on b274ca4); rebuilt top 2.72% VDD, 2.36% VSS, at nodes inside the banks, spine 0.73% (440b38b) | `signoff run` |
 | Clock slew at register pins | 60 ps at TT | bank 48.0 ps (bank 68785a2; 192.2 ps on b274ca4) | `signoff run` |
@@ -53,7 +56,7 @@ reached global route.
 | Logic proofs of the final netlists | equal to synthesis and RTL | equiv, rtl, structure, crossings pass (bank 68785a2; top 587fa3b) | `signoff run` |
 | Scan | every flop on a chain of at most 1,000, one clock a chain | bank 4 chains of 818, shifted on the final netlist (bank 68785a2, make scan-chains-adf_bank and scan-shift-adf_bank); top with its banks 40 chains and 31,040 flops (first build, 3f8fb5d) | `make scan-chains-LEVEL`, `make scan-shift-LEVEL` |
 | Reset | no control output unknown after reset | passes on the RTL, from all-X | `scripts/reset_xcheck.sh`; in CI |
-| SLVT share | at most 32% of cells | bank 4.35% of the cells (865; make slvt-adf_bank, bank 68785a2); top 5.1% of 34,648 after its tree (top deb7d51) | stage reports, `make slvt-LEVEL` |
+| SLVT share | at most 32% of cells | bank 4.35% of the cells (865; make slvt-adf_bank, bank 68785a2); top 5.1% of 34,077 after its tree (top aef2bc6) | stage reports, `make slvt-LEVEL` |
 | Bank utilization | 53% | 53.7% of the core less SRAMs and halos at placement, 58.7% after the ECO (bank 68785a2) | `make utilization-adf_bank`, ECO stage report |
 | Channels | at most 12 um | top 5.18 um; bank side channels 11.0 um | `scripts/check_floorplan.tcl` in CI |
 | Outline | bank at most 12,020 um2, top 157,600 um2 | bank 12,018.6 um2 (goal passes, bank 68785a2); top 157,592.3 um2 by its floorplan, not yet through a run with the goal | `signoff run` goals |
@@ -64,8 +67,8 @@ reached global route.
 
 Cell counts: a bank has 18,292 synthesized cells and 3,272 scan flops behind 176 byte gates
 and their 113 twins; 17,857 cells placed, 19,155 after its tree, 19,877 routed and 19,905
-after the ECO (bank 68785a2). The top's own logic is 29,391 cells placed and 34,648 after its
-tree (top deb7d51).
+after the ECO (bank 68785a2). The top's own logic is 29,391 cells placed and 34,077 after its
+tree (top aef2bc6).
 
 The bank's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDC) were
 written by `make views-adf_bank` from this bank, with a manifest, and read back by
@@ -84,13 +87,13 @@ bank's hand-off views and their read-back; the project's reset, scan chain and s
 checks, in CI.
 
 Open:
-- The top: its detailed route does not converge on the current flow (13,881 violations after
-  a first pass of 78 minutes on 6 threads), two thirds of them on M2 and M4 in a band from
-  y 150 to 180 um across the spine, heaviest at the west end (`runs/top-pin-fields.rst`). Its global route puts the spine's east-west wire
-  on M4 (56.8% used) ahead of M6 (25.6%); a trial derating of M4 by 0.45 moved it to M6 (52.8%)
-  and was not routed. Then its ECO on the routed bank's views, finish, whole run (IR, lvs,
-  drc, macros, slack, electrical rows in `signoff/pending` are from the previous top builds),
-  flat timing and stage-to-stage.
+- The top: its detailed route. On the calibrated global route the router reached 160 markers
+  after eight passes (2 h 35 min on 13 threads), 159 of them Rect Only on the clock trunk's
+  double-width wires on M2 to M5 (`runs/top-route-calibration.rst`); the route stage now keeps
+  the trunk's double spacing at the layers' own width there and ends after its tenth pass.
+  Then its ECO on the routed bank's views, finish, whole run (IR, lvs, drc, macros, slack,
+  electrical rows in `signoff/pending` are from the previous top builds), flat timing and
+  stage-to-stage.
 - Bank estimates: 76.4% of long nets within 10% on the global-route estimate against 95%;
   the global route's second repair round detours nets around SRAM 2 on the denser M5 grid.
 - Bank stage-to-stage: 18 endpoints lose more than 15 ps (the detours above, and two SRAM
