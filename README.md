@@ -31,14 +31,14 @@ Each figure names the run and commit that made it. Run records are in `runs/`. "
 is the bank built from synthesis to GDS with the flow of commit 68785a2 and signed off with a
 whole `signoff run -j 10 --record` in the checkout (lock compared; `runs/signoff.csv`);
 "rebuilt top" is the top built with the flow of 440b38b on an earlier bank, through a scratch
-`signoff run --only layout,timing,lvs`; "top deb7d51" is the top on the current flow, which
+`signoff run --only layout,timing,lvs`; "top deb7d51" is the top on the flow of deb7d51 (bank clock-stage views), which
 reached global route; "top aef2bc6" is the top on the routed bank's views with the calibrated
 global route (`runs/top-route-calibration.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 909 ps (1.1 GHz), SS 0.63 V 100 C | bank: setup SS +38.1, TT +127.7, FF +147.2 ps; hold SS +35.2, TT +19.2, FF +10.3 ps, both modes; shift setup +4.65 ns (bank 68785a2). Rebuilt top with an older bank's views: setup SS -26.8 ps on 1 endpoint, hold FF -18.3 ps on 146 endpoints | `signoff run` |
-| Placed setup at SS | within about 5% of the period | bank +65.8 ps (bank 68785a2); top +60.6 ps (top deb7d51) | `make place-LEVEL` |
+| Placed setup at SS | within about 5% of the period | bank +65.8 ps (bank 68785a2); top +60.6 ps (top aef2bc6, the same as on deb7d51) | `make place-LEVEL` |
 | Setup and hold after the tree | met, 10 ps hold margin | bank SS +35.3, FF hold +8.6 ps, 113 twin gates, 289 gates on 45 cluster buffers (bank 68785a2); top SS +39.3, FF hold +10.0 ps, FF skew 34.7 ps, 34,077 cells (top aef2bc6) | `make clock-LEVEL`, `runs/bank-gate-twins.rst` |
 | Setup and hold at global route | met | bank SS -81.7 ps (TNS -223.2) through nets detoured around SRAM 2, FF hold +8.3 ps, no overflow (bank 68785a2); top SS +13.4, FF hold +9.2 ps, no overflow (top aef2bc6) | `make groute-LEVEL` |
 | Extracted setup and hold | met | bank route stage SS -56.1, FF hold +7.2 ps; after the ECO stage +37.9 and +10.3 ps (bank 68785a2); rebuilt top SS -26.8, FF hold -18.3 ps (440b38b); flat timing of the first build: setup +12.96 ps at SS, hold -17.96 ps at FF | route and ECO stage reports; `make flat-timing` |
