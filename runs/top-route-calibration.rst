@@ -104,3 +104,8 @@ spacing on every layer; the kit's M2 to M7 are RECTONLY in its technology LEF, a
 double width that ends in a via of default enclosure is not a rectangle. The route stage of
 the top now keeps the double spacing at the layers' own width on M2 to M5 (M6 and M7 keep the
 double width) and ends after the tenth pass (``flow/yreka_adf/route.tcl``).
+
+Route stage with the trunk at the layers' own width on M2 to M5 (commit ca569d2, 14 threads,
+same global route): the first pass took 32.2 minutes and left 10,074 markers, of which 3
+Rect Only (all on M6), against 546 on the run before; by layer M2 3,396, M4 2,328, M3 1,301,
+M6 1,175, M5 807, by type eolKeepOut 2,738, Recheck 2,703, Short 1,965, Metal Spacing 1,359.
