@@ -340,6 +340,15 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
      - 0
      - 11,013 router markers after the first pass (33.7 min on 13 threads), 160 after the eighth (2 h 35 min), 159 of them Rect Only on the trunk's wide wires
      - 8.5% after the tree, 34,077 cells
+   * - top as above, trunk rule at the layers' own width on M2 to M5 and ten passes at most (`top-route-calibration`_), commit ca569d2
+     - yreka_adf
+     - detailed route, to the router's own end
+     - +21.9 extracted (+13.4 at global route)
+     - 0
+     - +3.6 at FF extracted
+     - 0
+     - 0 router markers (5 passes: 10,074, 796, 513, 10, 0; 2 h 1 min on 14 threads)
+     - 8.6%, 34,372 cells
 
 .. _top-route-calibration: top-route-calibration.rst
 .. _bank-place-bank-id: bank-place-bank-id.rst

@@ -109,3 +109,19 @@ Route stage with the trunk at the layers' own width on M2 to M5 (commit ca569d2,
 same global route): the first pass took 32.2 minutes and left 10,074 markers, of which 3
 Rect Only (all on M6), against 546 on the run before; by layer M2 3,396, M4 2,328, M3 1,301,
 M6 1,175, M5 807, by type eolKeepOut 2,738, Recheck 2,703, Short 1,965, Metal Spacing 1,359.
+
+That route stage ran to a clean end in five passes (stage log):
+
+::
+
+  pass        0       1      2      3     4
+  markers     10,074  796    513    10    0
+  minutes     32.2    53.0   21.6   12.6  1.8    detailed route 2 h 1 min on 14 threads
+                                                  (a CI run on 3 threads ran beside passes 0 and 1)
+  report: 0 detailed-route markers
+  report: route SS setup WNS 21.9 TNS 0.0, hold WNS 28.3 TNS 0.0 ps   (extracted)
+  report: route FF setup WNS 191.4 TNS 0.0, hold WNS 3.6 TNS 0.0 ps
+  report: 34372 cells, 5.2% SLVT; cell area 4702.6 um2, utilization 8.6%
+
+FF hold is 3.6 ps, under the flow's 10 ps margin; the ECO stage repairs to that margin on the
+extracted database.

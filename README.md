@@ -17,13 +17,13 @@ The **bank partition `adf_bank` is signed off**: a whole `signoff run signoff/ad
 in the checkout, with the lock compared, says SIGNOFF PASS (28 checks passed, 6 not
 applicable) on the bank built from synthesis to GDS by the flow of commit 68785a2 (run of
 2026-12-21, `runs/bank-gate-twins.rst`). **The top `yreka_adf`, and so the design, is not
-signed off**: the top on the current flow (commit aef2bc6) is placed, clocked and globally
-routed on the routed bank's views, with its global route calibrated against the router's
-markers; its detailed router went from 11,013 markers after the first pass to 160 after the
-eighth, nearly all Rect Only on the clock trunk's double-width wires, and was stopped there,
-so it has no routed database, no GDS and no sign-off run on this bank yet
-(`runs/top-route-calibration.rst`). Its routed and signed-off figures below come from the
-previous top builds (flows of 440b38b and 587fa3b), on older banks.
+signed off**: the top on the current flow (commit ca569d2) is placed, clocked and routed on
+the routed bank's views, with its global route calibrated against the router's markers and
+the clock trunk at the layers' own width on M2 to M5; its detailed route ran to 0 markers in
+five passes (2 h 1 min on 14 threads), extracted SS setup +21.9 ps and FF hold +3.6 ps
+(`runs/top-route-calibration.rst`). Its ECO stage, finish, GDS and sign-off run had not ended
+when this was written. Its signed-off figures below come from the previous top builds (flows
+of 440b38b and 587fa3b), on older banks.
 
 ## Targets and results
 
@@ -32,8 +32,9 @@ is the bank built from synthesis to GDS with the flow of commit 68785a2 and sign
 whole `signoff run -j 10 --record` in the checkout (lock compared; `runs/signoff.csv`);
 "rebuilt top" is the top built with the flow of 440b38b on an earlier bank, through a scratch
 `signoff run --only layout,timing,lvs`; "top deb7d51" is the top on the flow of deb7d51 (bank clock-stage views), which
-reached global route; "top aef2bc6" is the top on the routed bank's views with the calibrated
-global route (`runs/top-route-calibration.rst`).
+reached global route; "top aef2bc6" and "top ca569d2" are the top on the routed bank's views
+with the calibrated global route, the second with the trunk change in its route stage
+(`runs/top-route-calibration.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,8 +42,8 @@ global route (`runs/top-route-calibration.rst`).
 | Placed setup at SS | within about 5% of the period | bank +65.8 ps (bank 68785a2); top +60.6 ps (top aef2bc6, the same as on deb7d51) | `make place-LEVEL` |
 | Setup and hold after the tree | met, 10 ps hold margin | bank SS +35.3, FF hold +8.6 ps, 113 twin gates, 289 gates on 45 cluster buffers (bank 68785a2); top SS +39.3, FF hold +10.0 ps, FF skew 34.7 ps, 34,077 cells (top aef2bc6) | `make clock-LEVEL`, `runs/bank-gate-twins.rst` |
 | Setup and hold at global route | met | bank SS -81.7 ps (TNS -223.2) through nets detoured around SRAM 2, FF hold +8.3 ps, no overflow (bank 68785a2); top SS +13.4, FF hold +9.2 ps, no overflow (top aef2bc6) | `make groute-LEVEL` |
-| Extracted setup and hold | met | bank route stage SS -56.1, FF hold +7.2 ps; after the ECO stage +37.9 and +10.3 ps (bank 68785a2); rebuilt top SS -26.8, FF hold -18.3 ps (440b38b); flat timing of the first build: setup +12.96 ps at SS, hold -17.96 ps at FF | route and ECO stage reports; `make flat-timing` |
-| Detailed routing | no marker | bank: the router ran to its own end, 15,293 markers after the first pass and none after the eighth, 50.5 min on 8 threads; the ECO stage's route of the changed nets ended with none in 29.1 min; sign-off's routing check passes (bank 68785a2). Top aef2bc6: 11,013 markers after the first pass (33.7 min on 13 threads; 13,881 in 51 min before the calibration), 160 after the eighth (159 Rect Only on the trunk's wide wires), stopped there | `make route-LEVEL`, `runs/bank-gate-twins.rst` |
+| Extracted setup and hold | met | bank route stage SS -56.1, FF hold +7.2 ps; after the ECO stage +37.9 and +10.3 ps (bank 68785a2); rebuilt top SS -26.8, FF hold -18.3 ps (440b38b); top route stage SS +21.9, FF hold +3.6 ps (top ca569d2); flat timing of the first build: setup +12.96 ps at SS, hold -17.96 ps at FF | route and ECO stage reports; `make flat-timing` |
+| Detailed routing | no marker | bank: the router ran to its own end, 15,293 markers after the first pass and none after the eighth, 50.5 min on 8 threads; the ECO stage's route of the changed nets ended with none in 29.1 min; sign-off's routing check passes (bank 68785a2). Top ca569d2: the router to its own end, 10,074 markers after the first pass and none after the fifth, 2 h 1 min on 14 threads (top aef2bc6 stopped at 160 after eight passes, 159 Rect Only on the trunk's double-width wires; 13,881 after the first pass before the calibration) | `make route-LEVEL`, `runs/bank-gate-twins.rst` |
 | DRC and LVS | clean | bank: drc clean on all 258 rules (29,809 markers in rules that stock blocks break too), lvs clean (bank 68785a2); rebuilt top: lvs 595 shorts, drc not run (440b38b); first build drc 3,191 violations (587fa3b) | `signoff run` |
 | Static IR drop | 0.7% in a bank, 1.8% top | bank 0.230% VDD (1.61 mV), 0.225% VSS, with M5 straps at 2.16 um (bank 68785a2; 1.24% on b274ca4); rebuilt top 2.72% VDD, 2.36% VSS, at nodes inside the banks, spine 0.73% (440b38b) | `signoff run` |
 | Clock slew at register pins | 60 ps at TT | bank 48.0 ps (bank 68785a2; 192.2 ps on b274ca4) | `signoff run` |
@@ -87,13 +88,10 @@ bank's hand-off views and their read-back; the project's reset, scan chain and s
 checks, in CI.
 
 Open:
-- The top: its detailed route. On the calibrated global route the router reached 160 markers
-  after eight passes (2 h 35 min on 13 threads), 159 of them Rect Only on the clock trunk's
-  double-width wires on M2 to M5 (`runs/top-route-calibration.rst`); the route stage now keeps
-  the trunk's double spacing at the layers' own width there and ends after its tenth pass.
-  Then its ECO on the routed bank's views, finish, whole run (IR, lvs, drc, macros, slack,
-  electrical rows in `signoff/pending` are from the previous top builds), flat timing and
-  stage-to-stage.
+- The top: its ECO stage on the extracted routed database, finish and GDS, whole sign-off
+  run (IR, lvs, drc, macros, slack, electrical rows in `signoff/pending` are from the previous
+  top builds), flat timing, stage-to-stage and correlation on the final top, and its views.
+  The detailed route is clean (top ca569d2).
 - Bank estimates: 76.4% of long nets within 10% on the global-route estimate against 95%;
   the global route's second repair round detours nets around SRAM 2 on the denser M5 grid.
 - Bank stage-to-stage: 18 endpoints lose more than 15 ps (the detours above, and two SRAM
