@@ -125,3 +125,23 @@ That route stage ran to a clean end in five passes (stage log):
 
 FF hold is 3.6 ps, under the flow's 10 ps margin; the ECO stage repairs to that margin on the
 extracted database.
+
+The ECO stage on that route
+---------------------------
+
+``make image-yreka_adf`` started the ECO stage on the route stage's database right after it
+(14 threads). On the extracted database it read SS setup +21.9 ps and FF hold +3.6 ps, as the
+route stage did, and put a BUFx4 beside the driver of 249 nets whose extracted slew at SS was
+over 288 ps (median 446 ps, worst 1,454 ps): 226 driven by placement repeaters (``place*``), 21
+by the scan-input gates (``scan_in_*_gate``) and 2 by ``wire*`` buffers, all nets that
+repair_design had passed on its own wire estimate. No register clock pin needed a buffer. With
+its repairs, 275 cells were new, resized or moved and their 275 nets taken out. The router's
+first pass over that database then behaved like a new route of the whole top: 9,904 markers
+at 80% of the pass, against 10,074 at the end of the route stage's own first pass; why it did
+not keep the routed wires of the other nets, as the bank's ECO route did (704 markers after its
+first pass), was not traced. The stage was stopped there, 38 minutes in, because its route
+could not end within the session; it left no database.
+
+To read sign-off's view of the routed top all the same, a scratch copy of the checkout took the
+route stage's database and SPEF as its ECO stage's output and ran the finish stage and
+``signoff run --only layout,timing,lvs`` on them (no ECO).

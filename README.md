@@ -88,10 +88,14 @@ bank's hand-off views and their read-back; the project's reset, scan chain and s
 checks, in CI.
 
 Open:
-- The top: its ECO stage on the extracted routed database, finish and GDS, whole sign-off
-  run (IR, lvs, drc, macros, slack, electrical rows in `signoff/pending` are from the previous
-  top builds), flat timing, stage-to-stage and correlation on the final top, and its views.
-  The detailed route is clean (top ca569d2).
+- The top: its ECO stage on the extracted routed database (its first try gave 249 nets over
+  288 ps of extracted slew a buffer each, and its router then began a new route of the whole
+  top, 9,904 markers at 80% of the first pass; stopped, `runs/top-route-calibration.rst`),
+  finish and GDS, whole sign-off run (IR, lvs, drc, macros, slack, electrical rows in
+  `signoff/pending` are from the previous top builds), flat timing, stage-to-stage (13
+  endpoints on the route stage's databases) and correlation (71.1% of long nets within 10%,
+  capacitance up to 10.6% off) on the final top, and its views. The detailed route is clean
+  (top ca569d2).
 - Bank estimates: 76.4% of long nets within 10% on the global-route estimate against 95%;
   the global route's second repair round detours nets around SRAM 2 on the denser M5 grid.
 - Bank stage-to-stage: 18 endpoints lose more than 15 ps (the detours above, and two SRAM
