@@ -145,3 +145,21 @@ could not end within the session; it left no database.
 To read sign-off's view of the routed top all the same, a scratch copy of the checkout took the
 route stage's database and SPEF as its ECO stage's output and ran the finish stage and
 ``signoff run --only layout,timing,lvs`` on them (no ECO).
+
+Scratch sign-off of the routed top without its ECO (``signoff run signoff/yreka_adf.toml
+--only layout,timing,lvs -j 13 --out build/signoff_lt`` in that copy, not a sign-off), as far
+as it had come when this record was written:
+
+::
+
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 215 s
+  FAIL  lvs          7 of 8 items passed, 711 s
+          fail pending/*: nothing fails under the pending row yreka_adf:lvs: remove the row
+  PASS  grid         7 of 7 items passed, 928 s
+  FAIL  macros       7 of 8 items passed, 978 s
+          fail pending/*: nothing fails under the pending row yreka_adf:macros: remove the row
+
+The lvs trace (no LVS deck on this kit: metal and vias traced to the cells' pins) and the
+macros check are clean on this top, where the rebuilt top of 440b38b had 595 shorts and a
+placed bank's LEF; both rows are off ``signoff/pending``.

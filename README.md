@@ -22,7 +22,9 @@ the routed bank's views, with its global route calibrated against the router's m
 the clock trunk at the layers' own width on M2 to M5; its detailed route ran to 0 markers in
 five passes (2 h 1 min on 14 threads), extracted SS setup +21.9 ps and FF hold +3.6 ps
 (`runs/top-route-calibration.rst`). Its ECO stage, finish, GDS and sign-off run had not ended
-when this was written. Its signed-off figures below come from the previous top builds (flows
+when this was written. A scratch `signoff run --only layout,timing,lvs` of that route in a copy
+of the checkout, finished without the ECO stage, found lvs (traced metal), macros, grid and
+placement clean, so the lvs and macros rows left `signoff/pending`; it is no sign-off. Its signed-off figures below come from the previous top builds (flows
 of 440b38b and 587fa3b), on older banks.
 
 ## Targets and results
