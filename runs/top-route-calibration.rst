@@ -160,6 +160,21 @@ as it had come when this record was written:
   FAIL  macros       7 of 8 items passed, 978 s
           fail pending/*: nothing fails under the pending row yreka_adf:macros: remove the row
 
+  PASS  power        4 of 4 items passed
+  PASS  parasitics   3 of 3 items passed
+  OPEN  electrical   11 of 13 items passed
+          fail slew/func/SS: 3 pins over; worst place24108/A 0.3345 ns (at most 0.32),
+            place26779/Y 0.3267 ns (the same in shift)
+  FAIL  slack        30 of 31 items passed
+          fail pending/*: nothing fails under the pending row yreka_adf:slack: remove the row
+  PASS  corners      11 of 11 items passed
+
+The routing, ir, clocks and the other timing checks had not ended; the run was left going
+when the session closed, and its report.json was not read.
+
+Setup and hold slack are met in both modes at SS, TT and FF on this route without the ECO,
+where the rebuilt top of 440b38b missed setup by 26.8 ps and hold at FF by 18.3 ps; the slack
+row is off ``signoff/pending``, and the electrical row gives the 3 pins.
 The lvs trace (no LVS deck on this kit: metal and vias traced to the cells' pins) and the
 macros check are clean on this top, where the rebuilt top of 440b38b had 595 shorts and a
 placed bank's LEF; both rows are off ``signoff/pending``.

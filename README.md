@@ -23,8 +23,9 @@ the clock trunk at the layers' own width on M2 to M5; its detailed route ran to 
 five passes (2 h 1 min on 14 threads), extracted SS setup +21.9 ps and FF hold +3.6 ps
 (`runs/top-route-calibration.rst`). Its ECO stage, finish, GDS and sign-off run had not ended
 when this was written. A scratch `signoff run --only layout,timing,lvs` of that route in a copy
-of the checkout, finished without the ECO stage, found lvs (traced metal), macros, grid and
-placement clean, so the lvs and macros rows left `signoff/pending`; it is no sign-off. Its signed-off figures below come from the previous top builds (flows
+of the checkout, finished without the ECO stage, found setup and hold met in both modes at SS, TT and FF, lvs (traced metal), macros, grid,
+placement, power and parasitics clean, and 3 pins over the 0.32 ns slew limit at SS (worst
+0.3345 ns), so the slack, lvs and macros rows left `signoff/pending`; it is no sign-off. Its signed-off figures below come from the previous top builds (flows
 of 440b38b and 587fa3b), on older banks.
 
 ## Targets and results
@@ -40,7 +41,7 @@ with the calibrated global route, the second with the trunk change in its route 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps (1.1 GHz), SS 0.63 V 100 C | bank: setup SS +38.1, TT +127.7, FF +147.2 ps; hold SS +35.2, TT +19.2, FF +10.3 ps, both modes; shift setup +4.65 ns (bank 68785a2). Rebuilt top with an older bank's views: setup SS -26.8 ps on 1 endpoint, hold FF -18.3 ps on 146 endpoints | `signoff run` |
+| Core clock | 909 ps (1.1 GHz), SS 0.63 V 100 C | bank: setup SS +38.1, TT +127.7, FF +147.2 ps; hold SS +35.2, TT +19.2, FF +10.3 ps, both modes; shift setup +4.65 ns (bank 68785a2). Top ca569d2 routed, without its ECO, in a scratch sign-off: setup and hold met in both modes at SS, TT and FF (rebuilt top of 440b38b: setup SS -26.8 ps, hold FF -18.3 ps) | `signoff run` |
 | Placed setup at SS | within about 5% of the period | bank +65.8 ps (bank 68785a2); top +60.6 ps (top aef2bc6, the same as on deb7d51) | `make place-LEVEL` |
 | Setup and hold after the tree | met, 10 ps hold margin | bank SS +35.3, FF hold +8.6 ps, 113 twin gates, 289 gates on 45 cluster buffers (bank 68785a2); top SS +39.3, FF hold +10.0 ps, FF skew 34.7 ps, 34,077 cells (top aef2bc6) | `make clock-LEVEL`, `runs/bank-gate-twins.rst` |
 | Setup and hold at global route | met | bank SS -81.7 ps (TNS -223.2) through nets detoured around SRAM 2, FF hold +8.3 ps, no overflow (bank 68785a2); top SS +13.4, FF hold +9.2 ps, no overflow (top aef2bc6) | `make groute-LEVEL` |
@@ -50,7 +51,7 @@ with the calibrated global route, the second with the trunk change in its route 
 | Static IR drop | 0.7% in a bank, 1.8% top | bank 0.230% VDD (1.61 mV), 0.225% VSS, with M5 straps at 2.16 um (bank 68785a2; 1.24% on b274ca4); rebuilt top 2.72% VDD, 2.36% VSS, at nodes inside the banks, spine 0.73% (440b38b) | `signoff run` |
 | Clock slew at register pins | 60 ps at TT | bank 48.0 ps (bank 68785a2; 192.2 ps on b274ca4) | `signoff run` |
 | Port registers against their mean arrival | within 5% of the period (45.5 ps) | bank 43.6 ps at SS, 33.2 at TT, 27.3 at FF (bank 68785a2); rebuilt top 39.6 ps (440b38b) | `signoff run` |
-| Signal slew and capacitance | 0.32 ns, Liberty limits | bank: no pin over, worst 0.285 ns at SS (bank 68785a2); rebuilt top 8 pins over at SS (440b38b) | `signoff run` |
+| Signal slew and capacitance | 0.32 ns, Liberty limits | bank: no pin over, worst 0.285 ns at SS (bank 68785a2); top ca569d2 without its ECO, scratch: 3 pins over at SS, worst 0.3345 ns (rebuilt top of 440b38b: 8 pins) | `signoff run` |
 | Match result to operand bus | at most 9 cycles | 9 cycles in every bench run | `signoff run`, bank 68785a2 |
 | Throughput | one lookup set, 1,024 bits, per cycle | 1.0 set and 1,024 bits per cycle | `signoff run`, bank 68785a2 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`; in CI |
