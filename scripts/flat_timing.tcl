@@ -16,7 +16,7 @@ set timeout [env_or FLAT_TIMEOUT 3600]
 set modes {func shift}
 set corners {SS TT FF}
 
-# Setup and hold are judged at the slow and fast corners. TT is the power corner and is
+# Setup, hold and slew are judged at the slow and fast corners. TT is the power corner and is
 # only reported.
 set judged_corners {SS FF}
 
@@ -65,7 +65,7 @@ if {[catch {
       }
       close $channel
       foreach figure {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps setup_into_banks_ps
-          setup_out_of_banks_ps hold_into_banks_ps hold_out_of_banks_ps} {
+          setup_out_of_banks_ps hold_into_banks_ps hold_out_of_banks_ps slew_violations slew_worst_ps} {
         if {![dict exists $figures $name $figure]} {
           error "the $name session gave no $figure, see $log"
         }
@@ -82,19 +82,28 @@ if {[catch {
   puts $out "  top    $top_netlist, $top_spef"
   puts $out "  banks  $bank_netlist, $bank_spef"
   puts $out ""
-  puts $out [format "%-11s %9s %12s %9s %12s %9s %9s %9s %9s %7s" session "setup WNS" "setup TNS" \
-    "hold WNS" "hold TNS" "setup in" "setup out" "hold in" "hold out" seconds]
+  puts $out [format "%-11s %9s %12s %9s %12s %9s %9s %9s %9s %6s %9s %7s" session "setup WNS" "setup TNS" \
+    "hold WNS" "hold TNS" "setup in" "setup out" "hold in" "hold out" "slew" "worst" seconds]
   foreach mode $modes {
     foreach corner $corners {
       set name ${mode}_$corner
       set values [dict get $figures $name]
-      puts $out [format "%-11s %9.2f %12.2f %9.2f %12.2f %9.2f %9.2f %9.2f %9.2f %7d" $name \
+      puts $out [format "%-11s %9.2f %12.2f %9.2f %12.2f %9.2f %9.2f %9.2f %9.2f %6d %9.2f %7d" $name \
         [dict get $values setup_wns_ps] [dict get $values setup_tns_ps] [dict get $values hold_wns_ps] \
         [dict get $values hold_tns_ps] [dict get $values setup_into_banks_ps] \
         [dict get $values setup_out_of_banks_ps] [dict get $values hold_into_banks_ps] \
-        [dict get $values hold_out_of_banks_ps] [dict get $seconds $name]]
+        [dict get $values hold_out_of_banks_ps] [dict get $values slew_violations] \
+        [dict get $values slew_worst_ps] [dict get $seconds $name]]
       if {$corner ni $judged_corners} {
         continue
+      }
+      set slew_count [dict get $values slew_violations]
+      if {$slew_count > 0} {
+        lappend missed [format "slew over the limit at %d pins in %s (worst %.2f ps)" $slew_count \
+          $name [dict get $values slew_worst_ps]]
+      }
+      if {![dict exists $worst slew_violations] || $slew_count > [dict get $worst slew_violations]} {
+        dict set worst slew_violations $slew_count
       }
       foreach side {setup hold} {
         set wns [dict get $values ${side}_wns_ps]
@@ -112,11 +121,12 @@ if {[catch {
     }
   }
   puts $out ""
-  puts $out "Setup and hold are judged at [join $judged_corners { and }] in both modes. The worst path of"
-  puts $out "each kind across the bank boundary is in the session's own report beside this one."
+  puts $out "Setup, hold and slew (pins over their own limit) are judged at [join $judged_corners { and }] in both"
+  puts $out "modes. The worst path of each kind across the bank boundary and the pins over their"
+  puts $out "slew limit are in the session's own report beside this one."
   close $out
   dict for {figure value} $worst {
-    puts [format "FIGURE flat_%s %.2f" $figure $value]
+    puts [format "FIGURE flat_%s [expr {$figure eq "slew_violations" ? "%d" : "%.2f"}]" $figure $value]
   }
   puts "flat_timing: report in $report"
 } message]} {

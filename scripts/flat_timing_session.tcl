@@ -97,11 +97,18 @@ if {[catch {
   # Constraints against the built tree
   # With ::clock_tree_built set, the top's SDC counts its port delays from the mean register
   # arrival. Its output loads come after the SPEF, so the top's SPEF is read again to time
-  # them.
+  # them, and each bank's after it: sta joins a net that crosses a bank's edge from both
+  # files, and a second read of the top's alone leaves such a net with neither's wire. On the
+  # routed top of ca569d2 at FF the bank output buffer g_bank[7].u_bank/output616 then read
+  # 5.0 ps of slew where the joined net gives 30.8 ps, and the scan-input buffer behind
+  # scan_in[2] of bank 3 read 22.7 ps for 1,348.9 ps.
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
   read_spef $top_spef
+  foreach bank $banks {
+    read_spef -path [get_full_name $bank] $bank_spef
+  }
 
   # The SRAMs have a typical view only. The bank's SDC derates them by 10%, and the top's
   # SDC cannot name them, so the same derate is set here.
@@ -154,6 +161,36 @@ if {[catch {
   }
   lap "found [llength $ends] paths across the bank boundary"
 
+  # Slew against each pin's own limit, flat
+  # Sign-off's electrical check at the top reads the banks through their views, and each bank's
+  # own run drives its inputs with a BUFx2 at the pin, so a slow wire from the top into a bank
+  # shows only here, at the pins behind the bank's input.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set slew_violators {}
+  set slew_worst_pin ""
+  set slew_worst_ps 0.0
+  foreach line [split $slew_report \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|Pin +Limit +Slew +Slack|-+)$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) +([0-9.]+) +([0-9.]+) +(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      error "unparsed line in the max slew report: $line"
+    }
+    lappend slew_violators $pin
+    if {$slew > $slew_worst_ps} {
+      set slew_worst_ps $slew
+      set slew_worst_pin $pin
+    }
+  }
+  set slew_count [sta::max_slew_violation_count]
+  if {$slew_count != [llength $slew_violators]} {
+    error "the max slew report lists [llength $slew_violators] pins, sta counts $slew_count"
+  }
+  lap "[llength $slew_violators] pins over their slew limit"
+
   # Excerpt
   set out [open $out_file w]
   puts $out "Flat timing of yreka_adf, mode $mode, corner $corner"
@@ -161,11 +198,17 @@ if {[catch {
   puts $out "  banks    $bank_netlist, $bank_spef, [llength $banks] copies"
   puts $out [format "  setup    WNS %9.2f ps  TNS %11.2f ps" $setup_wns $setup_tns]
   puts $out [format "  hold     WNS %9.2f ps  TNS %11.2f ps" $hold_wns $hold_tns]
+  puts $out [format "  slew     %d pins over their limit%s" [llength $slew_violators] \
+    [expr {$slew_worst_pin eq "" ? "" : [format ", worst %.1f ps at %s" $slew_worst_ps $slew_worst_pin]}]]
   puts $out "Worst paths across the bank boundary"
   foreach key $kinds {
     set end [dict get $worst $key]
     puts $out [format "  %-14s %9.2f ps  %s" [string map {_ " "} $key] [get_property $end slack] \
       [get_full_name [get_property $end endpoint]]]
+  }
+  if {[llength $slew_violators] > 0} {
+    puts $out "\nPins over their slew limit"
+    puts $out $slew_report
   }
   close $out
   set options {-format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
@@ -188,6 +231,8 @@ if {[catch {
     set end [dict get $worst $key]
     puts [format "FIGURE %s_banks_ps %.2f" $key [get_property $end slack]]
   }
+  puts [format "FIGURE slew_violations %d" [llength $slew_violators]]
+  puts [format "FIGURE slew_worst_ps %.2f" $slew_worst_ps]
   lap "done"
 } message]} {
   puts "flat_timing_session: FAIL, cannot run: $message"

@@ -32,8 +32,68 @@ switch $source {
 }
 
 file mkdir $abstract_dir
-write_timing_model -library_name ${level}_$corner -cell_name $level \
-  $abstract_dir/${level}_$corner.lib
+set lib_file $abstract_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $lib_file
+
+# Slew limit on every pin of the view
+# The writer gives the pins no max_transition, so the level above neither repaired nor checked
+# the slew into the block. On the top routed with such views (commit ca569d2), a flat sta
+# session of both levels' netlists and parasitics in shift mode at SS found 405 pins inside
+# the banks over 320 ps, all of them port, scan-input and hold buffers right behind a bank's
+# input (1,454 ps the worst, behind scan_in[2] of bank 3, through 5.2 kohm of top wire), while
+# the top's repair, its sign-off electrical check and the bank's own run (which drives each
+# input with a BUFx2 at the pin) saw none. Each pin gets the limit of the kit's buffer library
+# of the corner, which those buffers carry; at an output, the view's transition tables then
+# bound the load that the level above may hang on it.
+proc liberty_attribute {file name} {
+  set in [open $file rb]
+  if {[string match *.gz $file]} {
+    zlib push gunzip $in
+  }
+  set value ""
+  while {[gets $in line] >= 0} {
+    if {[regexp "^\\s*$name\\s*:\\s*\"?(\[^\";\]+)\"?\\s*;" $line -> value]} {
+      break
+    }
+  }
+  close $in
+  if {$value eq ""} {
+    error "abstract: no $name in $file"
+  }
+  return [string trim $value]
+}
+set buffer_lib [lindex [lsearch -all -inline -glob [kit_liberty $corner] *_INVBUF_*] 0]
+if {$buffer_lib eq ""} {
+  error "abstract: no buffer library among the kit's Liberty files for $corner"
+}
+foreach file [list $buffer_lib $lib_file] {
+  if {[liberty_attribute $file time_unit] ne "1ps"} {
+    error "abstract: $file is not in ps"
+  }
+}
+set pin_max_transition [liberty_attribute $buffer_lib default_max_transition]
+set in [open $lib_file]
+set lines [split [read $in] \n]
+close $in
+set out [open $lib_file w]
+set previous ""
+set limited 0
+foreach line $lines {
+  puts $out $line
+  if {[regexp {^(\s*)direction\s*:\s*(input|output)\s*;} $line -> indent] && \
+      [regexp {^\s*pin\(} $previous]} {
+    puts $out "${indent}max_transition : $pin_max_transition;"
+    incr limited
+  }
+  if {[string trim $line] ne ""} {
+    set previous $line
+  }
+}
+close $out
+if {$limited == 0} {
+  error "abstract: no pin found in $lib_file"
+}
+puts "abstract: $limited pins of $lib_file limited to $pin_max_transition ps of slew"
 
 # Obstructions over the whole die
 # The writer covers each occupied layer over the extent of its shapes, which grows from the

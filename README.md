@@ -17,16 +17,20 @@ The **bank partition `adf_bank` is signed off**: a whole `signoff run signoff/ad
 in the checkout, with the lock compared, says SIGNOFF PASS (28 checks passed, 6 not
 applicable) on the bank built from synthesis to GDS by the flow of commit 68785a2 (run of
 2026-12-21, `runs/bank-gate-twins.rst`). **The top `yreka_adf`, and so the design, is not
-signed off**: the top on the current flow (commit ca569d2) is placed, clocked and routed on
-the routed bank's views, with its global route calibrated against the router's markers and
-the clock trunk at the layers' own width on M2 to M5; its detailed route ran to 0 markers in
-five passes (2 h 1 min on 14 threads), extracted SS setup +21.9 ps and FF hold +3.6 ps
-(`runs/top-route-calibration.rst`). Its ECO stage, finish, GDS and sign-off run had not ended
-when this was written. A scratch `signoff run --only layout,timing,lvs` of that route in a copy
-of the checkout, finished without the ECO stage, found setup and hold met in both modes at SS, TT and FF, lvs (traced metal), macros, grid,
-placement, power and parasitics clean, and 3 pins over the 0.32 ns slew limit at SS (worst
-0.3345 ns), so the slack, lvs and macros rows left `signoff/pending`; it is no sign-off. Its signed-off figures below come from the previous top builds (flows
-of 440b38b and 587fa3b), on older banks.
+signed off.** The top routed on the flow of ca569d2 (0 markers after five router passes,
+extracted SS setup +21.9 ps, FF hold +3.6 ps, `runs/top-route-calibration.rst`) drove 405 of
+the buffers behind the banks' inputs over the 320 ps slew limit (1,454 ps the worst) and
+missed setup into bank 3 by 44.57 ps at SS, in flat timing across both levels; its repair and
+sign-off saw neither, because the bank's views gave their pins no slew limit. The views now
+carry the kit's 320 ps at every pin (`flow/stages/abstract.tcl`), flat timing joins the wire of
+every net across a bank edge (its earlier hold misses came from dropping it) and fails on a pin
+over its slew limit, and the top is being built again from its floorplan on those views
+(`runs/top-bank-pin-slew.rst`); its route, ECO stage, finish and sign-off run had not ended
+when this was written. A scratch `signoff run --only layout,timing,lvs` of the ca569d2 route,
+finished without the ECO stage, found setup and hold met in both modes at SS, TT and FF, lvs
+(traced metal), macros, grid, placement, power and parasitics clean, and 3 of the top's own
+pins over the slew limit; it is no sign-off. Other top figures below come from the previous
+top builds (flows of 440b38b and 587fa3b), on older banks.
 
 ## Targets and results
 
@@ -45,13 +49,13 @@ with the calibrated global route, the second with the trunk change in its route 
 | Placed setup at SS | within about 5% of the period | bank +65.8 ps (bank 68785a2); top +60.6 ps (top aef2bc6, the same as on deb7d51) | `make place-LEVEL` |
 | Setup and hold after the tree | met, 10 ps hold margin | bank SS +35.3, FF hold +8.6 ps, 113 twin gates, 289 gates on 45 cluster buffers (bank 68785a2); top SS +39.3, FF hold +10.0 ps, FF skew 34.7 ps, 34,077 cells (top aef2bc6) | `make clock-LEVEL`, `runs/bank-gate-twins.rst` |
 | Setup and hold at global route | met | bank SS -81.7 ps (TNS -223.2) through nets detoured around SRAM 2, FF hold +8.3 ps, no overflow (bank 68785a2); top SS +13.4, FF hold +9.2 ps, no overflow (top aef2bc6) | `make groute-LEVEL` |
-| Extracted setup and hold | met | bank route stage SS -56.1, FF hold +7.2 ps; after the ECO stage +37.9 and +10.3 ps (bank 68785a2); rebuilt top SS -26.8, FF hold -18.3 ps (440b38b); top route stage SS +21.9, FF hold +3.6 ps (top ca569d2); flat timing of the first build: setup +12.96 ps at SS, hold -17.96 ps at FF | route and ECO stage reports; `make flat-timing` |
+| Extracted setup and hold | met | bank route stage SS -56.1, FF hold +7.2 ps; after the ECO stage +37.9 and +10.3 ps (bank 68785a2); rebuilt top SS -26.8, FF hold -18.3 ps (440b38b); top route stage SS +21.9, FF hold +3.6 ps (top ca569d2); flat timing of top ca569d2 without its ECO, every edge net joined: setup -44.57 ps at SS into bank 3, hold +1.85 ps (shift, FF), 408 pins over their slew limit (`runs/top-bank-pin-slew.rst`; the first build's -17.96 ps of hold came from edge nets read without their wire) | route and ECO stage reports; `make flat-timing` |
 | Detailed routing | no marker | bank: the router ran to its own end, 15,293 markers after the first pass and none after the eighth, 50.5 min on 8 threads; the ECO stage's route of the changed nets ended with none in 29.1 min; sign-off's routing check passes (bank 68785a2). Top ca569d2: the router to its own end, 10,074 markers after the first pass and none after the fifth, 2 h 1 min on 14 threads (top aef2bc6 stopped at 160 after eight passes, 159 Rect Only on the trunk's double-width wires; 13,881 after the first pass before the calibration) | `make route-LEVEL`, `runs/bank-gate-twins.rst` |
 | DRC and LVS | clean | bank: drc clean on all 258 rules (29,809 markers in rules that stock blocks break too), lvs clean (bank 68785a2); rebuilt top: lvs 595 shorts, drc not run (440b38b); first build drc 3,191 violations (587fa3b) | `signoff run` |
 | Static IR drop | 0.7% in a bank, 1.8% top | bank 0.230% VDD (1.61 mV), 0.225% VSS, with M5 straps at 2.16 um (bank 68785a2; 1.24% on b274ca4); rebuilt top 2.72% VDD, 2.36% VSS, at nodes inside the banks, spine 0.73% (440b38b) | `signoff run` |
 | Clock slew at register pins | 60 ps at TT | bank 48.0 ps (bank 68785a2; 192.2 ps on b274ca4) | `signoff run` |
 | Port registers against their mean arrival | within 5% of the period (45.5 ps) | bank 43.6 ps at SS, 33.2 at TT, 27.3 at FF (bank 68785a2); rebuilt top 39.6 ps (440b38b) | `signoff run` |
-| Signal slew and capacitance | 0.32 ns, Liberty limits | bank: no pin over, worst 0.285 ns at SS (bank 68785a2); top ca569d2 without its ECO, scratch: 3 pins over at SS, worst 0.3345 ns (rebuilt top of 440b38b: 8 pins) | `signoff run` |
+| Signal slew and capacitance | 0.32 ns, Liberty limits | bank: no pin over, worst 0.285 ns at SS (bank 68785a2); top ca569d2 without its ECO, scratch: 3 of the top's pins over at SS, worst 0.3345 ns (rebuilt top of 440b38b: 8 pins); flat, 405 more inside the banks behind their inputs, which views without a pin limit hid (`runs/top-bank-pin-slew.rst`) | `signoff run`, `make flat-timing` |
 | Match result to operand bus | at most 9 cycles | 9 cycles in every bench run | `signoff run`, bank 68785a2 |
 | Throughput | one lookup set, 1,024 bits, per cycle | 1.0 set and 1,024 bits per cycle | `signoff run`, bank 68785a2 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`; in CI |
@@ -91,14 +95,15 @@ bank's hand-off views and their read-back; the project's reset, scan chain and s
 checks, in CI.
 
 Open:
-- The top: its ECO stage on the extracted routed database (its first try gave 249 nets over
-  288 ps of extracted slew a buffer each, and its router then began a new route of the whole
-  top, 9,904 markers at 80% of the first pass; stopped, `runs/top-route-calibration.rst`),
-  finish and GDS, whole sign-off run (IR, lvs, drc, macros, slack, electrical rows in
-  `signoff/pending` are from the previous top builds), flat timing, stage-to-stage (13
-  endpoints on the route stage's databases) and correlation (71.1% of long nets within 10%,
-  capacitance up to 10.6% off) on the final top, and its views. The detailed route is clean
-  (top ca569d2).
+- The top: the rebuild on bank views with a slew limit at every pin (route stage running),
+  its ECO stage, finish and GDS, whole sign-off run (IR, drc, levels and electrical rows in
+  `signoff/pending` are from earlier builds), flat timing on it (the routed top of ca569d2
+  missed setup by 44.57 ps at SS into bank 3 and drove 408 pins over their slew limit,
+  `runs/top-bank-pin-slew.rst`), stage-to-stage (13 endpoints on ca569d2's route stage) and
+  correlation (71.1% of long nets within 10%, capacitance up to 10.6% off) on the final top,
+  and its views. The ECO stage's first try on ca569d2 (`runs/top-route-calibration.rst`) buffered
+  249 nets, most of them into the banks, and its router's first two passes, which keep every
+  other net's wire, took about as long as a full pass.
 - Bank estimates: 76.4% of long nets within 10% on the global-route estimate against 95%;
   the global route's second repair round detours nets around SRAM 2 on the denser M5 grid.
 - Bank stage-to-stage: 18 endpoints lose more than 15 ps (the detours above, and two SRAM
