@@ -244,7 +244,12 @@ The block has two modes, and each has its own SDC (``constraints/yreka_adf.func.
 the block, from the specification's limits. They count from the mean clock arrival at the
 block's port registers, so the block's clock insertion is not charged to them. Every port
 register must sit within 30 ps of that mean, which sign-off checks. Every input is assumed to be driven by a
-``BUFx2_ASAP7_75t_R`` and every output to see 5 fF.
+``BUFx2_ASAP7_75t_R`` and every output to see 5 fF. The block's Liberty views give every pin a
+``max_transition`` of 320 ps, the limit of the kit's buffer library: the chip must deliver each
+input within it, and an output's transition tables bound the load that the chip may hang on
+it. The block's inputs lead to port or hold buffers, whose slew its own sign-off read with the
+BUFx2 at the pin, so a slower input costs slew and delay inside the block that its views do
+not show.
 
 .. list-table::
    :header-rows: 1

@@ -33,3 +33,8 @@ worst hold at the configuration bridge (``bridge_wdata[14]_reg`` to
 bank boundary the tightest hold is 5.47 ps out of bank 7 into the merge's collision flags, under
 the 10 ps margin that the banks keep for the flat-against-alone difference. The script exits 1
 on these hold misses.
+
+Correction (runs/top-bank-pin-slew.rst): the session read the top's SPEF a second time after
+the SDC, which left every net across a bank edge with neither level's wire, so every path into
+or out of a bank in the tables above was timed without the wire of its edge net. The session
+now reads each bank's SPEF again after the top's.

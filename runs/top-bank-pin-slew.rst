@@ -92,9 +92,11 @@ banks through their views, so a slow wire into a bank shows only there.
   the limit at 408 pins in shift_SS (worst 1454.31 ps), slew over the limit at 296 pins in
   shift_FF (worst 1351.51 ps)
 
-With every edge net joined, hold is met in every session (+1.85 ps the worst, shift at FF) and
-the hold misses of the earlier flat runs (-7.58 ps on this top, -17.96 ps on the first build)
-are gone: they came from the missing wire on the nets out of the banks. Setup into the banks
+With every edge net joined, hold is met in every session (+1.85 ps the worst, shift at FF), and
+the -7.58 ps of hold at FF out of bank 7 that the earlier read gave on this top is gone: it came
+from the missing wire on the nets out of the banks. (The first build's flat hold misses,
+-17.96 ps at FF, lay inside the top, runs/flat-timing.rst, so that read did not make them;
+every flat figure of that record still left out the edge nets' wire.) Setup into the banks
 misses at SS by 44.57 ps (``g_bank[3].u_bank/u_config.cfg_wdata_q[25]_reg/D``), behind an input
 that the top drives slowly: the view's input checks are scalar, so a slow slew at a bank's pin
 costs nothing there, and the bank's own run drove that pin with a BUFx2. The slew limit on the
