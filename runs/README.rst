@@ -349,8 +349,18 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
      - 0
      - 0 router markers (5 passes: 10,074, 796, 513, 10, 0; 2 h 1 min on 14 threads)
      - 8.6%, 34,372 cells
+   * - top rebuilt on bank views with a 320 ps slew limit at every pin (`top-bank-pin-slew`_), commit 43b525c
+     - yreka_adf
+     - detailed route, to the router's own end
+     - +24.7 extracted (+23.3 at global route, +32.2 after the tree, +60.8 placed)
+     - 0
+     - -2.1 at FF extracted, 1 endpoint (+6.3 at global route)
+     - 0
+     - 0 router markers (7 passes: 8,816, 795, 594, 52, 4, 4, 0; 1 h 59 min on 14 threads)
+     - 8.6%, 34,171 cells
 
 .. _top-route-calibration: top-route-calibration.rst
+.. _top-bank-pin-slew: top-bank-pin-slew.rst
 .. _bank-place-bank-id: bank-place-bank-id.rst
 .. _bank-clock-and-trial-route: bank-clock-and-trial-route.rst
 .. _top-global-route-config-answers: top-global-route-config-answers.rst

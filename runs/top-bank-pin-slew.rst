@@ -41,8 +41,19 @@ again from its floorplan on those views (``make image-yreka_adf THREADS=14``):
                M2 56.4%, M4 61.6%, M6 53.8%          M2 55.7%, M4 61.6%, M6 54.2%
 
 Placement's first repair_design found 4,073 slew violations and inserted 9,078 buffers in
-4,074 nets. The detailed route, the ECO and the figures after them follow below when the runs
-have ended.
+4,074 nets. The route stage then ran to its own end:
+
+::
+
+  route      markers after each pass: 8,816, 795, 594, 52, 4, 4, 0
+             (31.9, 45.6, 21.0, 11.5, 8.4, 0.0, 0.4 min; 1 h 59 min on 14 threads)
+             extracted SS setup +24.7 ps, FF hold -2.1 ps (1 endpoint, a header-vector scan
+             hop); 34,171 cells, 8.6% utilization, 5.3% SLVT
+  ECO start  0 nets over 288 ps of extracted slew (249 on ca569d2), 0 clock pins to rescue;
+             repair_design buffered 16 nets and hold repair put in 43 buffers (42 endpoints
+             under 10 ps at FF), 59 cells in all (275 on ca569d2)
+
+(ca569d2: 10,074, 796, 513, 10, 0 markers, 2 h 1 min; SS +21.9, FF hold +3.6 ps.)
 
 Flat timing across the bank edges
 ---------------------------------

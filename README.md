@@ -24,9 +24,12 @@ missed setup into bank 3 by 44.57 ps at SS, in flat timing across both levels; i
 sign-off saw neither, because the bank's views gave their pins no slew limit. The views now
 carry the kit's 320 ps at every pin (`flow/stages/abstract.tcl`), flat timing joins the wire of
 every net across a bank edge (it used to drop their wire) and fails on a pin
-over its slew limit, and the top is being built again from its floorplan on those views
-(`runs/top-bank-pin-slew.rst`); its route, ECO stage, finish and sign-off run had not ended
-when this was written. A scratch `signoff run --only layout,timing,lvs` of the ca569d2 route,
+over its slew limit, and the top was built again from its floorplan on those views (commit
+43b525c, 14 threads): its detailed route ran to 0 markers in seven passes (1 h 59 min),
+extracted SS setup +24.7 ps and FF hold -2.1 ps on one endpoint, and its ECO stage found no
+net over 288 ps of extracted slew (249 on ca569d2) and 59 cells to add
+(`runs/top-bank-pin-slew.rst`). Its ECO route, finish and sign-off run had not ended when this
+was written. A scratch `signoff run --only layout,timing,lvs` of the ca569d2 route,
 finished without the ECO stage, found setup and hold met in both modes at SS, TT and FF, lvs
 (traced metal), macros, grid, placement, power and parasitics clean, and 3 of the top's own
 pins over the slew limit; it is no sign-off. Other top figures below come from the previous
@@ -49,8 +52,8 @@ with the calibrated global route, the second with the trunk change in its route 
 | Placed setup at SS | within about 5% of the period | bank +65.8 ps (bank 68785a2); top +60.6 ps (top aef2bc6, the same as on deb7d51) | `make place-LEVEL` |
 | Setup and hold after the tree | met, 10 ps hold margin | bank SS +35.3, FF hold +8.6 ps, 113 twin gates, 289 gates on 45 cluster buffers (bank 68785a2); top SS +39.3, FF hold +10.0 ps, FF skew 34.7 ps, 34,077 cells (top aef2bc6) | `make clock-LEVEL`, `runs/bank-gate-twins.rst` |
 | Setup and hold at global route | met | bank SS -81.7 ps (TNS -223.2) through nets detoured around SRAM 2, FF hold +8.3 ps, no overflow (bank 68785a2); top SS +13.4, FF hold +9.2 ps, no overflow (top aef2bc6) | `make groute-LEVEL` |
-| Extracted setup and hold | met | bank route stage SS -56.1, FF hold +7.2 ps; after the ECO stage +37.9 and +10.3 ps (bank 68785a2); rebuilt top SS -26.8, FF hold -18.3 ps (440b38b); top route stage SS +21.9, FF hold +3.6 ps (top ca569d2); flat timing of top ca569d2 without its ECO, every edge net joined: setup -44.57 ps at SS into bank 3, hold +1.85 ps (shift, FF), 408 pins over their slew limit (`runs/top-bank-pin-slew.rst`; read without the edge nets' wire, as before, it gave hold -7.58 ps at FF out of bank 7) | route and ECO stage reports; `make flat-timing` |
-| Detailed routing | no marker | bank: the router ran to its own end, 15,293 markers after the first pass and none after the eighth, 50.5 min on 8 threads; the ECO stage's route of the changed nets ended with none in 29.1 min; sign-off's routing check passes (bank 68785a2). Top ca569d2: the router to its own end, 10,074 markers after the first pass and none after the fifth, 2 h 1 min on 14 threads (top aef2bc6 stopped at 160 after eight passes, 159 Rect Only on the trunk's double-width wires; 13,881 after the first pass before the calibration) | `make route-LEVEL`, `runs/bank-gate-twins.rst` |
+| Extracted setup and hold | met | bank route stage SS -56.1, FF hold +7.2 ps; after the ECO stage +37.9 and +10.3 ps (bank 68785a2); rebuilt top SS -26.8, FF hold -18.3 ps (440b38b); top route stage SS +21.9, FF hold +3.6 ps (top ca569d2); top route stage SS +24.7, FF hold -2.1 ps on 1 endpoint (top 43b525c); flat timing of top ca569d2 without its ECO, every edge net joined: setup -44.57 ps at SS into bank 3, hold +1.85 ps (shift, FF), 408 pins over their slew limit (`runs/top-bank-pin-slew.rst`; read without the edge nets' wire, as before, it gave hold -7.58 ps at FF out of bank 7) | route and ECO stage reports; `make flat-timing` |
+| Detailed routing | no marker | bank: the router ran to its own end, 15,293 markers after the first pass and none after the eighth, 50.5 min on 8 threads; the ECO stage's route of the changed nets ended with none in 29.1 min; sign-off's routing check passes (bank 68785a2). Top 43b525c: the router to its own end, 8,816 markers after the first pass and none after the seventh, 1 h 59 min on 14 threads; top ca569d2: 10,074 after the first pass and none after the fifth, 2 h 1 min (top aef2bc6 stopped at 160 after eight passes, 159 Rect Only on the trunk's double-width wires; 13,881 after the first pass before the calibration) | `make route-LEVEL`, `runs/bank-gate-twins.rst` |
 | DRC and LVS | clean | bank: drc clean on all 258 rules (29,809 markers in rules that stock blocks break too), lvs clean (bank 68785a2); rebuilt top: lvs 595 shorts, drc not run (440b38b); first build drc 3,191 violations (587fa3b) | `signoff run` |
 | Static IR drop | 0.7% in a bank, 1.8% top | bank 0.230% VDD (1.61 mV), 0.225% VSS, with M5 straps at 2.16 um (bank 68785a2; 1.24% on b274ca4); rebuilt top 2.72% VDD, 2.36% VSS, at nodes inside the banks, spine 0.73% (440b38b) | `signoff run` |
 | Clock slew at register pins | 60 ps at TT | bank 48.0 ps (bank 68785a2; 192.2 ps on b274ca4) | `signoff run` |
@@ -95,8 +98,8 @@ bank's hand-off views and their read-back; the project's reset, scan chain and s
 checks, in CI.
 
 Open:
-- The top: the rebuild on bank views with a slew limit at every pin (route stage running),
-  its ECO stage, finish and GDS, whole sign-off run (IR, drc, levels and electrical rows in
+- The top: the rebuild on bank views with a slew limit at every pin is routed clean (commit
+  43b525c); its ECO stage's route, finish and GDS, whole sign-off run (IR, drc, levels and electrical rows in
   `signoff/pending` are from earlier builds), flat timing on it (the routed top of ca569d2
   missed setup by 44.57 ps at SS into bank 3 and drove 408 pins over their slew limit,
   `runs/top-bank-pin-slew.rst`), stage-to-stage (13 endpoints on ca569d2's route stage) and
