@@ -112,3 +112,14 @@ misses at SS by 44.57 ps (``g_bank[3].u_bank/u_config.cfg_wdata_q[25]_reg/D``), 
 that the top drives slowly: the view's input checks are scalar, so a slow slew at a bank's pin
 costs nothing there, and the bank's own run drove that pin with a BUFx2. The slew limit on the
 views' pins is the fix for both; the top built on them is measured in the next section.
+
+Project checks on the route stage of the rebuilt top
+----------------------------------------------------
+
+``make stage-slack-yreka_adf`` (THREADS=2): 2 endpoints lose more than 15 ps, both from
+placement to the tree (``u_lookup.request_error[1]_reg/D`` 69.95 to 32.16 ps,
+``error_count[16]_reg/D`` 88.98 to 44.71 ps); none from the tree to global route or from global
+route to extraction (13 on ca569d2). ``scripts/correlation.tcl`` on ``6_route.odb`` and its
+SPEF: capacitance +10.53% on M2, +5.01% M3, +7.87% M4, -9.61% M5, -6.33% M6, -3.58% M7; 72.4% of
+the 12,060 nets over 50 um within 10% of their extracted delay on the global-route estimate
+(70.8% on the placement estimate). Both fail, as on ca569d2.

@@ -72,8 +72,8 @@ with the calibrated global route, the second with the trunk change in its route 
 | Channels | at most 12 um | top 5.18 um; bank side channels 11.0 um | `scripts/check_floorplan.tcl` in CI |
 | Outline | bank at most 12,020 um2, top 157,600 um2 | bank 12,018.6 um2 (goal passes, bank 68785a2); top 157,592.3 um2 by its floorplan, not yet through a run with the goal | `signoff run` goals |
 | Power | reported | bank 31.04 mW at TT on the workload run (SRAMs 24.4 mW, clock 2.7 mW) (bank 68785a2) | `signoff run` |
-| Estimates against extraction | 5% capacitance per layer, 95% of long nets within 10% | bank: capacitance within 5% on every layer (worst M3 +4.59%); 76.4% of the 1,441 nets over 50 um within 10% on the global-route estimate, 60.6% on the placement estimate (bank 68785a2; 82.8% on b274ca4); top 68.1% on the fit's own database (440b38b) | `make correlation-LEVEL` |
-| Stage-to-stage slack | no endpoint worse by over 15 ps | bank: 18 endpoints (2 place to tree at SRAM inputs, 16 tree to global route through the detoured nets), none from global route to extraction (bank 68785a2); top: 18 on the first build | `make stage-slack-LEVEL` |
+| Estimates against extraction | 5% capacitance per layer, 95% of long nets within 10% | bank: capacitance within 5% on every layer (worst M3 +4.59%); 76.4% of the 1,441 nets over 50 um within 10% on the global-route estimate, 60.6% on the placement estimate (bank 68785a2; 82.8% on b274ca4); top 72.4% of 12,060 long nets on the global-route estimate, capacitance +10.5% on M2 to -9.6% on M5 (top 43b525c, route stage; 68.1% on the fit's own database, 440b38b) | `make correlation-LEVEL` |
+| Stage-to-stage slack | no endpoint worse by over 15 ps | bank: 18 endpoints (2 place to tree at SRAM inputs, 16 tree to global route through the detoured nets), none from global route to extraction (bank 68785a2); top: 2 place to tree, none later, on the route stage's databases (top 43b525c; 13 on ca569d2, 18 on the first build) | `make stage-slack-LEVEL` |
 | Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 passed, lock compared (bank 68785a2); top: no run on the current bank; SIGNOFF FAIL on its first build (587fa3b) | `signoff run`, `runs/bank-gate-twins.rst`, `runs/top-signoff.rst` |
 
 Cell counts: a bank has 18,292 synthesized cells and 3,272 scan flops behind 176 byte gates
@@ -102,8 +102,9 @@ Open:
   43b525c); its ECO stage's route, finish and GDS, whole sign-off run (IR, drc, levels and electrical rows in
   `signoff/pending` are from earlier builds), flat timing on it (the routed top of ca569d2
   missed setup by 44.57 ps at SS into bank 3 and drove 408 pins over their slew limit,
-  `runs/top-bank-pin-slew.rst`), stage-to-stage (13 endpoints on ca569d2's route stage) and
-  correlation (71.1% of long nets within 10%, capacitance up to 10.6% off) on the final top,
+  `runs/top-bank-pin-slew.rst`), stage-to-stage (2 endpoints, place to tree, on the rebuilt top's route stage; 13 on
+  ca569d2) and correlation (72.4% of long nets within 10%, capacitance up to 10.5% off, same
+  databases) on the final top,
   and its views. The ECO stage's first try on ca569d2 (`runs/top-route-calibration.rst`) buffered
   249 nets, most of them into the banks, and its router's first two passes, which keep every
   other net's wire, took about as long as a full pass.
