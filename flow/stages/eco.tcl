@@ -231,8 +231,18 @@ proc eco_detailed_route {tag route_args} {
 
 set route_start [clock seconds]
 set eco_incremental_passes 12
-set markers [eco_detailed_route changed [list -droute_end_iter [expr {$eco_incremental_passes - 1}]]]
-puts "eco: $markers markers after routing the changed nets ([expr {[clock seconds] - $route_start}] s)"
+# With no cell changed, every wire is the route stage's, and the router is not started: on the
+# top its first pass over an unchanged database costs as much as on a changed one (25 to 40
+# minutes on 14 threads), since each pass visits the whole die. The route stage's own marker
+# report then stands for this stage.
+if {[llength $changed] == 0} {
+  set markers [count_route_markers $report_dir/route_drc.rpt eco]
+  file copy -force $report_dir/route_drc.rpt $report_dir/eco_drc.rpt
+  puts "eco: no cell changed, so the router was not started; the route stage left $markers markers"
+} else {
+  set markers [eco_detailed_route changed [list -droute_end_iter [expr {$eco_incremental_passes - 1}]]]
+  puts "eco: $markers markers after routing the changed nets ([expr {[clock seconds] - $route_start}] s)"
+}
 if {$markers > 0} {
   set rerouted [take_out_wires [$block getNets]]
   puts "eco: every signal wire taken out ($rerouted nets) and routed again on its guides"
