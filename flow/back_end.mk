@@ -21,7 +21,7 @@ route-%: groute-%
 
 eco-%: route-%
 	$(call stage,$*,6_eco,build/$*/6_eco.odb build/$*/6_eco.spef,\
-	  flow/stages/eco.tcl flow/stages/slack_report.tcl flow/stages/route_markers.tcl build/$*/6_route.odb build/$*/6_route.spef $(call level_inputs,$*),\
+	  flow/stages/eco.tcl $(wildcard flow/$*/eco.tcl) $(if $(wildcard flow/$*/eco.tcl),flow/stages/eco_swap.tcl) flow/stages/slack_report.tcl flow/stages/route_markers.tcl build/$*/6_route.odb build/$*/6_route.spef $(call level_inputs,$*),\
 	  LEVEL=$*$(back_env_$*) $(OPENROAD) flow/stages/eco.tcl)
 
 # The top's GDS takes in the bank's.
