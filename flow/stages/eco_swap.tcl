@@ -58,7 +58,8 @@ proc eco_hold_paths {guard_ps limit} {
     set insts {}
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output"} {
+      # A top-level output port ends a path as an output too; its cell is the top.
+      if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
         set inst [get_cells -of_objects $pin]
         if {$inst ne "" && [lsearch -exact $insts $inst] < 0} {
           lappend insts $inst
