@@ -15,25 +15,16 @@ lookups never stall.
 
 The **bank partition `adf_bank` is signed off**: a whole `signoff run signoff/adf_bank.toml`
 in the checkout, with the lock compared, says SIGNOFF PASS (28 checks passed, 6 not
-applicable) on the bank built from synthesis to GDS by the flow of commit 68785a2 (run of
-2026-12-21, `runs/bank-gate-twins.rst`). **The top `yreka_adf`, and so the design, is not
-signed off.** The top routed on the flow of ca569d2 (0 markers after five router passes,
-extracted SS setup +21.9 ps, FF hold +3.6 ps, `runs/top-route-calibration.rst`) drove 405 of
-the buffers behind the banks' inputs over the 320 ps slew limit (1,454 ps the worst) and
-missed setup into bank 3 by 44.57 ps at SS, in flat timing across both levels; its repair and
-sign-off saw neither, because the bank's views gave their pins no slew limit. The views now
-carry the kit's 320 ps at every pin (`flow/stages/abstract.tcl`), flat timing joins the wire of
-every net across a bank edge (it used to drop their wire) and fails on a pin
-over its slew limit, and the top was built again from its floorplan on those views (commit
-43b525c, 14 threads): its detailed route ran to 0 markers in seven passes (1 h 59 min),
-extracted SS setup +24.7 ps and FF hold -2.1 ps on one endpoint, and its ECO stage found no
-net over 288 ps of extracted slew (249 on ca569d2) and 59 cells to add
-(`runs/top-bank-pin-slew.rst`). Its ECO route, finish and sign-off run had not ended when this
-was written. A scratch `signoff run --only layout,timing,lvs` of the ca569d2 route,
-finished without the ECO stage, found setup and hold met in both modes at SS, TT and FF, lvs
-(traced metal), macros, grid, placement, power and parasitics clean, and 3 of the top's own
-pins over the slew limit; it is no sign-off. Other top figures below come from the previous
-top builds (flows of 440b38b and 587fa3b), on older banks.
+applicable) on the bank built from synthesis to GDS by the flow of commit 68785a2, and it said
+so again on 2026-12-22 on a replaced machine, where the bank was rebuilt from the committed
+files and every stage figure came out the same (`runs/clean-rebuild.rst`). **The top
+`yreka_adf`, and so the design, is not signed off.** Rebuilt clean on the same day (route 0
+markers, ECO 0 markers, SS setup +25.4 ps, FF hold +9.4 ps), its whole sign-off run said
+SIGNOFF FAIL with 28 checks passed and only drc failing: 22 violations (M4.S.2 18, M6.W.3 4)
+on the 317 windows the deck ran; ir 1.77% against 1.8%, slack, electrical, routing, lvs and
+levels pass. Flat timing across both levels misses setup by 8.39 ps at SS into bank 3;
+correlation and stage-to-stage (2 endpoints, place to tree) stay open. Figures below that
+name older runs come from them.
 
 ## Targets and results
 
