@@ -357,7 +357,9 @@ pins join the register tree after clock tree synthesis. ``cfg_clk`` has a tree o
 the ``core_clk`` trunk's route to the bridge's bank column, with the same repeaters, and taps its
 registers as the bridge's ``core_clk`` registers are tapped. Its insertion then matches that of
 ``core_clk`` at the bridge at every corner, not only at SS, because both are the same mix of
-cells and wire.
+cells and wire. The trunk, tap and delay nets are routed at double spacing and the layer's own
+width on every layer: the kit's deck forbids an M6 or M7 wire whose width is an even multiple of
+the minimum, and the width table allows nothing between 32 and 160 nm.
 
 Configuration handshake
 ~~~~~~~~~~~~~~~~~~~~~~~

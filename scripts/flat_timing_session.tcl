@@ -110,10 +110,14 @@ if {[catch {
     read_spef -path [get_full_name $bank] $bank_spef
   }
 
-  # The SRAMs have a typical view only. The bank's SDC derates them by 10%, and the top's
-  # SDC cannot name them, so the same derate is set here.
+  # The SRAMs have a typical view only. The bank's SDC derates their arcs by 10% and their
+  # setup and hold checks up by 10%, and the top's SDC cannot name them, so the same derates
+  # are set here, arcs and checks alike. Up to the flat run of runs/clean-rebuild.rst the
+  # checks' derate was missing here, so SRAM checks read 10% kinder than in the bank's run.
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$sram_master]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$sram_master]
+  set_timing_derate -late -cell_check 1.10 [get_lib_cells */$sram_master]
+  set_timing_derate -early -cell_check 1.10 [get_lib_cells */$sram_master]
   lap "read $sdc_file"
 
   # Whole design

@@ -6,9 +6,16 @@ set delay_cell [lindex $clock_buffers 0]
 set trunk_cells {}
 set bank_groups {}
 
-# Trunk, tap and delay nets get double width and spacing as they are made, so that the wire
-# estimates we balance with already see the rule.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Trunk, tap and delay nets get double spacing at the layer's own width as they are made, so
+# that the wire estimates we balance with already see the rule. The width stays single: on M6
+# and M7 the kit's deck forbids a width that is an even multiple of the minimum (M6.W.3,
+# M7.W.3, flagged on a piece shorter than 641 nm), and their width table allows only 32 nm and
+# then 160 nm. The top of 7f27fab, whose trunk was double width on M6 and M7, showed 4 M6.W.3
+# markers in its whole sign-off run (runs/clean-rebuild.rst); its trunk nets were the only
+# wires of that width (its straps are wider), though the pieces under the markers were not
+# looked at before that database was lost. On M2 to M5 the route stage already held the rule
+# to single width (flow/yreka_adf/route.tcl).
+create_ndr -name clock_trunk -width {*1} -spacing {*2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 
 # Trunk repeater spacing (um)

@@ -13,21 +13,21 @@
 # the tenth pass (9, counted from 0), so that it always writes its database and marker report.
 set route_end_iteration 9
 
-# Trunk width on M2 to M5
-# The top's clock trunk, tap and delay nets carry the rule clock_trunk, double width and
-# double spacing on every layer (flow/yreka_adf/clock.tcl). The kit's M2 to M7 are RECTONLY,
-# and where a wire of double width meets a via whose enclosure is a default-width bar, their
-# union is not a rectangle. Every Rect Only marker of the first router pass of the top of
-# deb7d51 (515: M4 191, M5 153, M2 132, M3 36, M6 3) was on such a net, and on the calibrated
-# route they were 159 of the 160 markers left after the eighth pass (M4 66, M5 87, M2 6). On M2
-# to M5 the rule keeps the double spacing at the layer's own width, as the tree builder's own
-# rules do, which route clean; M6 and M7, which carry most of the trunk's length, keep the
-# double width. The global route is unchanged, since a narrower wire fits its guides.
+# Trunk width
+# The top's clock trunk, tap and delay nets carry the rule clock_trunk (flow/yreka_adf/clock.tcl).
+# The kit's M2 to M7 are RECTONLY, and where a wire of double width meets a via whose enclosure
+# is a default-width bar, their union is not a rectangle. Every Rect Only marker of the first
+# router pass of the top of deb7d51 (515: M4 191, M5 153, M2 132, M3 36, M6 3) was on such a
+# net, and on the calibrated route they were 159 of the 160 markers left after the eighth pass
+# (M4 66, M5 87, M2 6). On M6 and M7 a double width breaks the deck's M6.W.3 and M7.W.3 (no even
+# multiple of the minimum width) where a trunk piece is short. The rule is double spacing at
+# the layer's own width, as the tree builder's own rules are, which route clean; the clock
+# stage now makes it so, and this stage holds every layer to it.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} {
   error "route: no rule clock_trunk in the database"
 }
-foreach name {M2 M3 M4 M5} {
+foreach name {M2 M3 M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $name]
   set layer_rule [$trunk_rule getLayerRule $layer]
   if {$layer_rule eq "NULL"} {
