@@ -110,17 +110,17 @@ abstract-clock-adf_bank: $(foreach corner,$(CORNERS),abstract-clock-adf_bank-$(c
 
 abstract-adf_bank-%: finish-adf_bank
 	$(call stage,adf_bank,abstract_$*,build/adf_bank/abstract/adf_bank_$*.lib $(if $(filter SS,$*),build/adf_bank/abstract/adf_bank.lef),\
-	  flow/stages/abstract.tcl build/adf_bank/6_final.odb build/adf_bank/6_final.spef $(call level_inputs,adf_bank),\
+	  flow/stages/abstract.tcl flow/stages/view_slew_tables.py build/adf_bank/6_final.odb build/adf_bank/6_final.spef $(call level_inputs,adf_bank),\
 	  LEVEL=adf_bank CORNER=$* ABSTRACT_SOURCE=6_final TIMING_VIEWS=1 $(OPENROAD) flow/stages/abstract.tcl)
 
 abstract-clock-adf_bank-%: clock-adf_bank
 	$(call stage,adf_bank,abstract_clock_$*,build/adf_bank/abstract_clock/adf_bank_$*.lib $(if $(filter SS,$*),build/adf_bank/abstract_clock/adf_bank.lef),\
-	  flow/stages/abstract.tcl build/adf_bank/5_clock.odb $(call level_inputs,adf_bank),\
+	  flow/stages/abstract.tcl flow/stages/view_slew_tables.py build/adf_bank/5_clock.odb $(call level_inputs,adf_bank),\
 	  LEVEL=adf_bank CORNER=$* ABSTRACT_SOURCE=5_clock TIMING_VIEWS=1 $(OPENROAD) flow/stages/abstract.tcl)
 
 abstract-place-adf_bank-%: place-adf_bank
 	$(call stage,adf_bank,abstract_place_$*,build/adf_bank/abstract_place/adf_bank_$*.lib $(if $(filter SS,$*),build/adf_bank/abstract_place/adf_bank.lef),\
-	  flow/stages/abstract.tcl build/adf_bank/4_place.odb $(call level_inputs,adf_bank),\
+	  flow/stages/abstract.tcl flow/stages/view_slew_tables.py build/adf_bank/4_place.odb $(call level_inputs,adf_bank),\
 	  LEVEL=adf_bank CORNER=$* ABSTRACT_SOURCE=4_place TIMING_VIEWS=1 $(OPENROAD) flow/stages/abstract.tcl)
 
 # CI: the bank through global placement, failing on an unmatched constraint, an

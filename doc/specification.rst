@@ -352,7 +352,9 @@ Clocks
 ``cfg_clk`` is ``core_clk`` divided by two outside the block, and their rising edges are aligned.
 Both enter at the west end of the spine. ``core_clk`` runs on a trunk along the spine with taps at
 each bank column and at both port register groups. A bank's own insertion delay comes from its
-timing view and is balanced by the top's tree, and flat timing checks the result. The SRAM clock
+timing view and is balanced by the top's tree, and flat timing checks the result. The view
+gives each bank input's setup and hold check as a table over the input's transition, from 0 to
+320 ps, so the top's repair and sign-off see what a slow wire into a bank costs inside it. The SRAM clock
 pins join the register tree after clock tree synthesis. ``cfg_clk`` has a tree of its own that runs
 the ``core_clk`` trunk's route to the bridge's bank column, with the same repeaters, and taps its
 registers as the bridge's ``core_clk`` registers are tapped. Its insertion then matches that of

@@ -10,7 +10,7 @@ abstract-yreka_adf: $(foreach corner,$(CORNERS),abstract-yreka_adf-$(corner))
 
 abstract-yreka_adf-%: finish-yreka_adf
 	$(call stage,yreka_adf,abstract_$*,build/yreka_adf/abstract/yreka_adf_$*.lib $(if $(filter SS,$*),build/yreka_adf/abstract/yreka_adf.lef),\
-	  flow/stages/abstract.tcl build/yreka_adf/6_final.odb build/yreka_adf/6_final.spef $(call level_inputs,yreka_adf),\
+	  flow/stages/abstract.tcl flow/stages/view_slew_tables.py build/yreka_adf/6_final.odb build/yreka_adf/6_final.spef $(call level_inputs,yreka_adf),\
 	  LEVEL=yreka_adf CORNER=$* ABSTRACT_SOURCE=6_final TIMING_VIEWS=1 $(OPENROAD) flow/stages/abstract.tcl)
 
 # Views folders

@@ -32,3 +32,79 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
   -halo [concat $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# No grid via at an SRAM's pin edge
+# The M5 strap pair nearest SRAM 1's east edge (its pins, the macro being mirrored) crosses the
+# ends of the macro's M4 supply bars, and pdngen puts a V4 there whose M4 enclosure ends 39 nm
+# short of the router's wire on the pin of the same track: M4.S.2 (40 nm end to end). The
+# router does not see it, since the macro's M4 obstruction covers both, and the bank's own
+# sign-off leaves out markers among a black box's pins; at the top, where the SRAM is an empty
+# cell of the bank's GDS, the whole run of the second rebuild found 18 such markers, nine pins of
+# SRAM 1 in each of banks 1 and 5 (runs/second-rebuild.rst). Every grid via whose M4 part comes
+# within 0.1 um of a macro's pin column is taken out; each bar keeps its vias to the other
+# straps that cross it (one pair every 2.16 um along its 16.7 um).
+proc level_power_after_grid {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.1 * $dbu)}]
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set doomed {}
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} {
+      continue
+    }
+    set px0 ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set b [$iterm getBBox]
+      if {$px0 eq "" || [$b xMin] < $px0} { set px0 [$b xMin] }
+      if {$px0 eq "" || ![info exists px1] || [$b xMax] > $px1} { set px1 [$b xMax] }
+    }
+    if {$px0 eq ""} {
+      error "power: [$inst getName] has no signal pin"
+    }
+    set ibox [$inst getBBox]
+    foreach name {VDD VSS} {
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia]} {
+            continue
+          }
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] vx vy
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] ne $m4} {
+              continue
+            }
+            set x0 [expr {$vx + [$box xMin]}]
+            set x1 [expr {$vx + [$box xMax]}]
+            set y0 [expr {$vy + [$box yMin]}]
+            set y1 [expr {$vy + [$box yMax]}]
+            if {$y1 < [$ibox yMin] || $y0 > [$ibox yMax]} {
+              continue
+            }
+            set gap [expr {max($px0 - $x1, $x0 - $px1, 0)}]
+            if {$gap < $reach && [lsearch -exact $doomed $sbox] < 0} {
+              lappend doomed $sbox
+              dict incr counts "[$inst getName] $name"
+            }
+          }
+        }
+      }
+    }
+    unset px1
+  }
+  foreach sbox $doomed {
+    odb::dbSBox_destroy $sbox
+  }
+  dict for {key count} $counts {
+    puts "power: $key, $count vias at the pin column"
+  }
+  puts "power: [llength $doomed] grid vias within 0.1 um of an SRAM's pin column taken out"
+}

@@ -33,7 +33,32 @@ switch $source {
 
 file mkdir $abstract_dir
 set lib_file $abstract_dir/${level}_$corner.lib
-write_timing_model -library_name ${level}_$corner -cell_name $level $lib_file
+
+# Input checks as tables over the input's transition
+# The writer gives each input's setup and hold check as one number, at the transition that the
+# session has at the pin: 0 ps, since the views are written without a driving cell. A slower
+# input slows the cells behind the pin, so the level above read those checks too kindly: on
+# the top of the second rebuild (runs/second-rebuild.rst) the bank's cfg_addr[6] setup check
+# is 4.38 ps at 0 ps and 29.66 ps at 80 ps (SS), and the top drove 691 of its 1,168 bank
+# inputs over 100 ps at SS after routing. On that top's final database flat timing read the
+# worst path into bank 3 (cfg_addr[6]) at -17.74 ps and the scalar view at +19.06 ps; a view
+# with the tables below reads -2.60 ps (runs/second-rebuild.rst). The view is written at each transition
+# of view_input_slews, up to the pin limit below, and the checks of the parts are merged into
+# tables over the constrained pin's transition (flow/stages/view_slew_tables.py). The clock
+# input keeps its own transition, and the outputs' tables do not depend on the inputs'.
+set view_input_slews {0 40 80 160 320}
+set view_inputs [all_inputs -no_clocks]
+set view_parts {}
+foreach slew $view_input_slews {
+  set_input_transition $slew $view_inputs
+  set part $abstract_dir/${level}_${corner}_input_slew_$slew.lib
+  write_timing_model -library_name ${level}_$corner -cell_name $level $part
+  lappend view_parts $slew=$part
+}
+puts [exec python3 flow/stages/view_slew_tables.py $lib_file {*}$view_parts]
+foreach part $view_parts {
+  file delete [lindex [split $part =] 1]
+}
 
 # Slew limit on every pin of the view
 # The writer gives the pins no max_transition, so the level above neither repaired nor checked
@@ -72,6 +97,9 @@ foreach file [list $buffer_lib $lib_file] {
   }
 }
 set pin_max_transition [liberty_attribute $buffer_lib default_max_transition]
+if {$pin_max_transition > [lindex $view_input_slews end]} {
+  error "abstract: the pin limit of $pin_max_transition ps lies beyond the checks' tables"
+}
 set in [open $lib_file]
 set lines [split [read $in] \n]
 close $in
