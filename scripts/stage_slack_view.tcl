@@ -26,34 +26,44 @@ if {[catch {
   }
   source flow/lib/session.tcl
 
-  # Clocks are ideal at placement and propagated from the clock tree on, and the constraints
-  # are read as the stages read them.
+  # Clocks are ideal at placement and propagated from the clock tree on. The port delays
+  # count from the register nearest the mean clock arrival (at_mean_arrival in the SDC), which
+  # is chosen when the constraints are read; read before any parasitics, the choice falls on
+  # another register, which on the top's clock stage of 1078db9 moved the worst endpoint
+  # (u_lookup.select_q[1]_reg/D, from the port mr_table[0]) from +21.21 ps to +6.97 ps. So the
+  # parasitics are loaded first, the constraints read on them as sign-off reads them, and the
+  # parasitics loaded again, since a load that the constraints set is timed on parasitics
+  # read after it.
   set corners [list $setup_corner $hold_corner]
   read_kit_liberty $corners
   read_db $odb_file
+  set_project_rc
+  proc load_parasitics {view odb_file spef_file corners} {
+    switch $view {
+      place - clock {
+        estimate_parasitics -placement
+      }
+      global_route {
+        # The router's guides are saved with the database, and the estimate is built from them.
+        if {![grt::have_routes]} {
+          error "$odb_file holds no global route"
+        }
+        estimate_parasitics -global_routing
+      }
+      extracted {
+        foreach corner $corners {
+          read_spef -corner $corner $spef_file
+        }
+      }
+    }
+  }
+  set spef [expr {$view eq "extracted" ? $spef_file : ""}]
+  load_parasitics $view $odb_file $spef $corners
   if {$view ne "place"} {
     set ::clock_tree_built 1
   }
   read_flow_sdc
-  set_project_rc
-
-  switch $view {
-    place - clock {
-      estimate_parasitics -placement
-    }
-    global_route {
-      # The router's guides are saved with the database, and the estimate is built from them.
-      if {![grt::have_routes]} {
-        error "$odb_file holds no global route"
-      }
-      estimate_parasitics -global_routing
-    }
-    extracted {
-      foreach corner $corners {
-        read_spef -corner $corner $spef_file
-      }
-    }
-  }
+  load_parasitics $view $odb_file $spef $corners
 
   set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
