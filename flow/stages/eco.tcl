@@ -7,9 +7,12 @@ source flow/stages/route_markers.tcl
 set ::clock_tree_built 1
 open_stage 6_route [list $setup_corner $hold_corner]
 set block [ord::get_db_block]
-foreach corner [list $setup_corner $hold_corner] {
-  read_spef -corner $corner $build_dir/6_route.spef
+proc eco_read_spef {spef_file} {
+  foreach corner [list $::setup_corner $::hold_corner] {
+    read_spef -corner $corner $spef_file
+  }
 }
+eco_read_spef $build_dir/6_route.spef
 
 report_slack eco_start "on the routed database, extracted"
 
@@ -48,10 +51,13 @@ proc eco_limit_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 # Sign-off holds register clock pins to 60 ps at TT; this session times SS, where the bank's
-# clock nets read 1.2 times their TT slew, and a pin over 1.1 times that gets a clock buffer
-# in the full repair (below).
+# slowest register clock pins read 1.21 to 1.24 times their TT slew (bank of 1078db9:
+# stage_data[95]_reg/CLK 73.15 ps at SS, 60.54 ps at TT, which failed sign-off's clock slew
+# by 0.35 ps; the rescue threshold was then 1.1 times 1.2 times the limit, 79.2 ps, and let
+# it through). A pin over 0.95 times 1.2 times the limit at SS (68.4 ps, or about 56.5 ps at
+# TT) gets a clock buffer in the full repair (below).
 set clock_slew_limit_ps 60.0
-set clock_rescue_ps [expr {1.1 * 1.2 * $clock_slew_limit_ps}]
+set clock_rescue_ps [expr {0.95 * 1.2 * $clock_slew_limit_ps}]
 proc eco_worst_register_clock_slew {} {
   set worst 0.0
   foreach pin [all_registers -clock_pins] {
@@ -90,107 +96,27 @@ if {$start_setup >= $setup_margin(eco) && $start_limits == 0 && $start_clock_sle
 close $swap_out
 puts "report: ECO edit mode $edit_mode"
 
-if {$edit_mode eq "full"} {
-  # Placement before the edits
+# Placement before a round's edits: master and location of every instance
+proc eco_placement_snapshot {} {
   set before [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+  return $before
+}
 
-  # Repair
-  # Only new and resized cells may move. The rest are locked through legalization.
-  global_route -start_incremental
-  # Slew and capacitance keep 10% below their limits, since the route of the changed nets moves
-  # their neighbours' wires.
-  repair_design -slew_margin 10 -cap_margin 10
+# Extraction, read at both corners
+define_process_corner -ext_model_index 0 X
+proc eco_extract {spef_file} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  eco_read_spef $spef_file
+}
 
-  # Nets that repair_design leaves over the slew limit on their extracted wire
-  # repair_design buffers on a Steiner estimate of a net, so a net whose route went far around
-  # an SRAM stays as it was: on the bank of deb7d51, format_map[1257]_reg/QN had 28 um between
-  # its pins but 50 fF extracted and 654 ps of slew at SS, from a scan flop that the flow may
-  # not resize, and it set the bank's worst setup (-38.1 ps). Each such net gets a buffer
-  # beside its driver, which then drives the wire.
-  # The kit's Liberty sets a default max_transition of 320 ps, which sign-off's electrical check
-  # reads at SS.
-  set max_slew_ps 320.0
-  set rescue_limit [expr {0.9 * $max_slew_ps}]
-  set rescue_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_$primary_suffix] 0]
-  set dbu [$block getDbUnitsPerMicron]
-  set rescued 0
-  foreach net [get_nets *] {
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]] > 0} {
-      continue
-    }
-    set driver ""
-    set loads {}
-    set worst 0.0
-    foreach pin [get_pins -quiet -of_objects $net] {
-      if {[get_property $pin direction] eq "output"} {
-        set driver $pin
-      } elseif {[get_property $pin direction] eq "input"} {
-        lappend loads $pin
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-    }
-    if {$driver eq "" || $worst <= $rescue_limit} {
-      continue
-    }
-    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
-    set buffer_name eco_slew_$rescued
-    insert_buffer -buffer_cell $rescue_cell -net $net -load_pins $loads \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net
-    puts [format "eco: %s drove %.0f ps of slew at SS; %s beside it drives its %d loads" \
-      [get_full_name $driver] $worst $buffer_name [llength $loads]]
-    incr rescued
-  }
-  puts "eco: $rescued nets over [format %.0f $rescue_limit] ps of slew given a buffer beside the driver"
-
-  # Register clock pins over the clock slew limit
-  # Sign-off holds register clock pins to 60 ps of slew at TT, and this session times SS, where
-  # the bank's clock nets read 1.2 times their TT slew. The clock stage halves a wide byte along
-  # its longer side, which on the bank of deb7d51 left format_map[66]_reg 21 um from the three
-  # other registers of its half, across SRAM 1, at 79.3 ps at TT (95.5 ps at SS; the next pin
-  # read 48.0 ps at TT). The register whose pin is slowest over 1.1 times the limit at SS gets a
-  # clock buffer of its own beside it, one at a time, until none is left; repair below times
-  # the buffer's delay. (clock_rescue_ps is set above.)
-  set clock_rescue_cell [lindex [get_lib_cells */[lindex $clock_buffers 0]] 0]
-  for {set clock_rescued 0} {$clock_rescued < 20} {incr clock_rescued} {
-    set worst ""
-    set worst_slew 0.0
-    foreach pin [all_registers -clock_pins] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {![string match SDF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      if {$slew > $worst_slew} {
-        set worst $pin
-        set worst_slew $slew
-      }
-    }
-    if {$worst_slew <= $clock_rescue_ps} {
-      break
-    }
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $worst]] getLocation] x y
-    set buffer_name eco_clock_$clock_rescued
-    set inserted [insert_buffer -buffer_cell $clock_rescue_cell -net [get_nets -of_objects $worst] \
-      -load_pins $worst -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net]
-    set buffer [$block findInst [get_full_name $inserted]]
-    if {$buffer eq "NULL"} {
-      error "eco: insert_buffer made no instance $buffer_name"
-    }
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
-    puts [format "eco: %s at %.1f ps of clock slew at SS; %s beside it" [get_full_name $worst] \
-      $worst_slew $buffer_name]
-  }
-  puts "eco: $clock_rescued register clock pins over [format %.0f $clock_rescue_ps] ps at SS given a clock buffer"
-
-  repair_timing -setup -setup_margin $setup_margin(eco)
-  repair_timing -hold -hold_margin $hold_margin
-
+# Legalization of a round's new and resized cells, and a detailed route of the nets that
+# changed. Returns the router's markers.
+proc eco_place_and_route {before round} {
+  global block report_dir
   # New cells keep a site clear on each side. Abutting an existing flop, a new hold buffer left
   # its scan-enable pin without an access point (DRT-1231) on the bank's first ECO.
   set added {}
@@ -305,14 +231,146 @@ if {$edit_mode eq "full"} {
 
   set route_start [clock seconds]
   set eco_incremental_passes 12
-  set markers [eco_detailed_route changed [list -droute_end_iter [expr {$eco_incremental_passes - 1}]]]
+  set markers [eco_detailed_route changed_$round [list -droute_end_iter [expr {$eco_incremental_passes - 1}]]]
   puts "eco: $markers markers after routing the changed nets ([expr {[clock seconds] - $route_start}] s)"
   if {$markers > 0} {
     set rerouted [take_out_wires [$block getNets]]
     puts "eco: every signal wire taken out ($rerouted nets) and routed again on its guides"
-    set markers [eco_detailed_route all {}]
+    set markers [eco_detailed_route all_$round {}]
   }
   puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s"
+  return $markers
+}
+
+set eco_spef_current 0
+if {$edit_mode eq "full"} {
+  set before [eco_placement_snapshot]
+
+  # Repair
+  # Only new and resized cells may move. The rest are locked through legalization.
+  global_route -start_incremental
+  # Slew and capacitance keep 10% below their limits, since the route of the changed nets moves
+  # their neighbours' wires.
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # Nets that repair_design leaves over the slew limit on their extracted wire
+  # repair_design buffers on a Steiner estimate of a net, so a net whose route went far around
+  # an SRAM stays as it was: on the bank of deb7d51, format_map[1257]_reg/QN had 28 um between
+  # its pins but 50 fF extracted and 654 ps of slew at SS, from a scan flop that the flow may
+  # not resize, and it set the bank's worst setup (-38.1 ps). Each such net gets a buffer
+  # beside its driver, which then drives the wire.
+  # The kit's Liberty sets a default max_transition of 320 ps, which sign-off's electrical check
+  # reads at SS.
+  set max_slew_ps 320.0
+  set rescue_limit [expr {0.9 * $max_slew_ps}]
+  set rescue_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_$primary_suffix] 0]
+  set dbu [$block getDbUnitsPerMicron]
+  set rescued 0
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } elseif {[get_property $pin direction] eq "input"} {
+        lappend loads $pin
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver eq "" || $worst <= $rescue_limit} {
+      continue
+    }
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+    set buffer_name eco_slew_$rescued
+    insert_buffer -buffer_cell $rescue_cell -net $net -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts [format "eco: %s drove %.0f ps of slew at SS; %s beside it drives its %d loads" \
+      [get_full_name $driver] $worst $buffer_name [llength $loads]]
+    incr rescued
+  }
+  puts "eco: $rescued nets over [format %.0f $rescue_limit] ps of slew given a buffer beside the driver"
+
+  # Register clock pins over the clock slew limit
+  # Sign-off holds register clock pins to 60 ps of slew at TT, and this session times SS, where
+  # the bank's clock nets read 1.2 times their TT slew. The clock stage halves a wide byte along
+  # its longer side, which on the bank of deb7d51 left format_map[66]_reg 21 um from the three
+  # other registers of its half, across SRAM 1, at 79.3 ps at TT (95.5 ps at SS; the next pin
+  # read 48.0 ps at TT). The register whose pin is slowest over the rescue threshold at SS
+  # (clock_rescue_ps, set above) gets a clock buffer of its own beside it, one at a time, until
+  # none is left; repair below times the buffer's delay.
+  set clock_rescue_cell [lindex [get_lib_cells */[lindex $clock_buffers 0]] 0]
+  for {set clock_rescued 0} {$clock_rescued < 20} {incr clock_rescued} {
+    set worst ""
+    set worst_slew 0.0
+    foreach pin [all_registers -clock_pins] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst_slew} {
+        set worst $pin
+        set worst_slew $slew
+      }
+    }
+    if {$worst_slew <= $clock_rescue_ps} {
+      break
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $worst]] getLocation] x y
+    set buffer_name eco_clock_$clock_rescued
+    set inserted [insert_buffer -buffer_cell $clock_rescue_cell -net [get_nets -of_objects $worst] \
+      -load_pins $worst -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    set buffer [$block findInst [get_full_name $inserted]]
+    if {$buffer eq "NULL"} {
+      error "eco: insert_buffer made no instance $buffer_name"
+    }
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    puts [format "eco: %s at %.1f ps of clock slew at SS; %s beside it" [get_full_name $worst] \
+      $worst_slew $buffer_name]
+  }
+  puts "eco: $clock_rescued register clock pins over [format %.0f $clock_rescue_ps] ps at SS given a clock buffer"
+
+  repair_timing -setup -setup_margin $setup_margin(eco)
+  repair_timing -hold -hold_margin $hold_margin
+
+  set markers [eco_place_and_route $before 1]
+
+  # Second round on the extracted first round
+  # An edit that splits a net leaves the net its extracted wire in this session (sta keeps a
+  # net's parasitics when a pin leaves it, and the ECO has no estimate of its own), so repair
+  # reads the driver's old load until the net is routed and extracted again. On the bank of
+  # 1078db9, repair_design replaced a hold buffer 21 um from format_map[405]_reg by one beside
+  # it; the register's QN then drove 2.4 fF where repair still read 5.0 fF, and
+  # row_format[85]_reg/D went from +13.0 ps of hold at FF on the routed database to +4.7 ps
+  # after the ECO, under the bank's 10 ps guard. So the first round's result is extracted, and
+  # when its hold reads under the guard or its setup under the ECO's margin, hold and setup
+  # are repaired once more on those parasitics and the changed nets routed again. The second
+  # round adds buffers beside the endpoints it repairs and removes none, so what it changes
+  # in a driver's load is small.
+  eco_extract $build_dir/6_eco.spef
+  report_slack eco_round_1 "after the first ECO round, extracted"
+  set round_setup [eco_setup_wns]
+  set round_hold [eco_hold_wns]
+  puts [format "eco: after the first round setup WNS %.2f ps, hold WNS %.2f ps, %d router markers" \
+    $round_setup $round_hold $markers]
+  if {$markers == 0 && ($round_hold < $eco_hold_guard || $round_setup < $setup_margin(eco))} {
+    puts "eco: second round"
+    set before [eco_placement_snapshot]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin(eco)
+    repair_timing -hold -hold_margin $hold_margin
+    set markers [eco_place_and_route $before 2]
+  } else {
+    puts "eco: no second round"
+    set eco_spef_current 1
+  }
   puts "report: $markers detailed-route markers after the ECO"
 } else {
   # No wire changed, so the router is not started, and the route stage's marker report
@@ -328,12 +386,9 @@ report_cell_counts eco
 report_utilization eco
 save_stage 6_eco
 
-# Extraction of the result
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_eco.spef
-foreach corner [list $setup_corner $hold_corner] {
-  read_spef -corner $corner $build_dir/6_eco.spef
+# Extraction of the result (the first round's stands when no second round followed it)
+if {!$eco_spef_current} {
+  eco_extract $build_dir/6_eco.spef
 }
 report_slack eco "after the ECO, extracted"
 report_setup eco
