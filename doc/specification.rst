@@ -354,7 +354,10 @@ Both enter at the west end of the spine. ``core_clk`` runs on a trunk along the 
 each bank column and at both port register groups. A bank's own insertion delay comes from its
 timing view and is balanced by the top's tree, and flat timing checks the result. The view
 gives each bank input's setup and hold check as a table over the input's transition, from 0 to
-320 ps, so the top's repair and sign-off see what a slow wire into a bank costs inside it. The SRAM clock
+320 ps, so the top's repair and sign-off see what a slow wire into a bank costs inside it, and
+each check carries the on-chip variation derates of the bank's own paths (the late derate of the
+internal data path and the early derate of the internal clock path, measured in the view's
+session, since the view writer leaves the derates out). The SRAM clock
 pins join the register tree after clock tree synthesis. ``cfg_clk`` has a tree of its own that runs
 the ``core_clk`` trunk's route to the bridge's bank column, with the same repeaters, and taps its
 registers as the bridge's ``core_clk`` registers are tapped. Its insertion then matches that of
@@ -780,7 +783,10 @@ Port budgets
 
 Port budgets count from the mean clock arrival at the port registers, so the tree's delay to the
 east end is not charged to them. Every port register must then sit within 30 ps of that mean, and
-the clock tree is built for it. The top's budgets are the ones in the specification's limits, and
+the clock tree is built for it. The constraints name the register nearest that mean as the port
+delays' reference when they are read, so once the tree is built every flow stage reads them again
+after its parasitics are loaded, as sign-off reads them on its extraction; read on no parasitics,
+the choice falls on another register and a port path moves by up to 15 ps. The top's budgets are the ones in the specification's limits, and
 the share left inside follows from them.
 
 .. list-table::

@@ -65,6 +65,7 @@ correlation-%: route-%
 # It reads the routed databases as they stand and names no stage as a prerequisite, because
 # every stage hashes flow/lib/rc_fit.tcl, which it writes: a second run would otherwise
 # rebuild both levels first. It is run by hand after a routed build and its output committed.
+# RC_NOTE names the builds that the databases come from, for the file's header.
 .PHONY: rc-fit
 rc-fit:
 	for level in adf_bank yreka_adf; do \
@@ -74,7 +75,7 @@ rc-fit:
 	python3 scripts/fit_rc.py \
 	  --level adf_bank build/adf_bank/reports/rc_fit_nets.tsv build/adf_bank/6_final.spef \
 	  --level yreka_adf build/yreka_adf/reports/rc_fit_nets.tsv build/yreka_adf/6_final.spef \
-	  --out flow/lib/rc_fit.tcl
+	  --out flow/lib/rc_fit.tcl --note "$(RC_NOTE)"
 
 # Router markers against the global route's layer use and the cell density (a report)
 route-map-%: route-%

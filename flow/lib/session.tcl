@@ -74,6 +74,18 @@ proc set_level_layers {} {
 # hold repair sees the shift paths from QN to SI.
 # With scan_en free, the gated scan ports would be timed at the functional period too, so
 # their setup paths are cut as well. Their hold paths stay for repair.
+# Once the tree is built, the SDC's port delays count from the register nearest the mean clock
+# arrival (at_mean_arrival), chosen when the constraints are read. Sign-off reads them on its
+# extracted parasitics; read on none, the choice falls on another register (on the top's
+# clock stage of 1078db9 that moved the worst endpoint, a path from the port mr_table[0], by
+# 14.2 ps). So a stage that times with the tree built reads the constraints once more after
+# its parasitics are loaded, and then loads the parasitics again, since a load that the
+# constraints set is timed on parasitics read after it (reload_flow_sdc).
+proc reload_flow_sdc {load_parasitics} {
+  read_flow_sdc
+  uplevel 1 $load_parasitics
+}
+
 proc read_flow_sdc {} {
   read_sdc $::sdc_file
   unset_case_analysis [get_ports scan_en]

@@ -55,10 +55,92 @@ foreach slew $view_input_slews {
   write_timing_model -library_name ${level}_$corner -cell_name $level $part
   lappend view_parts $slew=$part
 }
-puts [exec python3 flow/stages/view_slew_tables.py $lib_file {*}$view_parts]
+
+# On-chip variation inside the input checks
+# The writer leaves out the SDC's timing derates: a view written with them and one written
+# after unset_timing_derate are the same file (bank of 1078db9, SS, 40 ps). The level above
+# derates the view's arcs as cells, which serves the clock-to-output arcs, whose internal
+# clock and data paths are late or early together; but an input check is the internal data
+# path less the internal clock path, and derating that difference is not derating its parts.
+# Flat, the check grows by the late derate of the data path plus the early derate of the
+# clock path (and the SRAMs' check derate): 13.56 ps for cfg_addr[6]'s setup at SS on that
+# bank, most of the 15 ps by which flat timing read the worst path into bank 3 below the top's
+# timing through the views (runs/second-rebuild.rst). So each input's setup and hold checks
+# are measured here, at each transition of the tables, as the worst path from the input with
+# the SDC's derates and again without them, each time from the input's arrival to the
+# endpoint's required time, with clock reconvergence pessimism removal off (its credit here
+# would come from the bank's own reference register, which launches nothing at the level
+# above), and the difference is added to the view's check (flow/stages/view_slew_tables.py).
+# Setup: the check is the period less the uncertainty less the input's arrival less the
+# slack; hold: the input's arrival less the slack less the uncertainty. Period and
+# uncertainty cancel in the difference.
+proc input_check_terms {inputs} {
+  set terms [dict create]
+  foreach port $inputs {
+    foreach {side check} {max setup min hold} {
+      # The worst path that ends inside the level: one to an output port is no input check.
+      set path_end ""
+      foreach candidate [find_timing_paths -from $port -path_delay $side -group_path_count 20 \
+                           -endpoint_path_count 1 -sort_by_slack] {
+        if {![[get_property $candidate endpoint] is_top_level_port]} {
+          set path_end $candidate
+          break
+        }
+      }
+      if {$path_end eq ""} {
+        continue
+      }
+      set slack [get_property $path_end slack]
+      if {$slack eq "" || abs($slack) > 1e9} {
+        continue
+      }
+      set arrival [get_property [lindex [get_property $path_end points] 0] arrival]
+      dict set terms [get_full_name $port] $check [list $arrival $slack]
+    }
+  }
+  return $terms
+}
+sta::set_crpr_enabled 0
+set derated [dict create]
+foreach slew $view_input_slews {
+  set_input_transition $slew $view_inputs
+  dict set derated $slew [input_check_terms $view_inputs]
+}
+unset_timing_derate
+set nominal [dict create]
+foreach slew $view_input_slews {
+  set_input_transition $slew $view_inputs
+  dict set nominal $slew [input_check_terms $view_inputs]
+}
+set derate_file $abstract_dir/${level}_${corner}_input_check_derates.txt
+set out [open $derate_file w]
+set folded 0
+foreach slew $view_input_slews {
+  dict for {pin checks} [dict get $derated $slew] {
+    dict for {check terms} $checks {
+      if {![dict exists $nominal $slew $pin $check]} {
+        error "abstract: $pin has a $check path with the derates and none without them"
+      }
+      lassign $terms arrival slack
+      lassign [dict get $nominal $slew $pin $check] nominal_arrival nominal_slack
+      if {$check eq "setup"} {
+        set added [expr {($nominal_arrival + $nominal_slack) - ($arrival + $slack)}]
+      } else {
+        set added [expr {($arrival - $slack) - ($nominal_arrival - $nominal_slack)}]
+      }
+      # get_property gives times in the SDC's unit, ps
+      puts $out [format "%s %s %g %.4f" $pin $check $slew $added]
+      incr folded
+    }
+  }
+}
+close $out
+puts "abstract: $folded input checks measured with and without the derates"
+puts [exec python3 flow/stages/view_slew_tables.py --derates $derate_file $lib_file {*}$view_parts]
 foreach part $view_parts {
   file delete [lindex [split $part =] 1]
 }
+file delete $derate_file
 
 # Slew limit on every pin of the view
 # The writer gives the pins no max_transition, so the level above neither repaired nor checked

@@ -462,8 +462,8 @@ restitch_scan_chains_by_leaf $scan_chains $report_dir/scan_leaves.rpt
 
 # Port delays against the built tree
 set ::clock_tree_built 1
-read_flow_sdc
 estimate_parasitics -placement
+reload_flow_sdc {estimate_parasitics -placement}
 
 # Repair
 repair_timing -setup -setup_margin $setup_margin(clock)

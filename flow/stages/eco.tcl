@@ -13,6 +13,7 @@ proc eco_read_spef {spef_file} {
   }
 }
 eco_read_spef $build_dir/6_route.spef
+reload_flow_sdc {eco_read_spef $build_dir/6_route.spef}
 
 report_slack eco_start "on the routed database, extracted"
 
@@ -111,6 +112,7 @@ proc eco_extract {spef_file} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef_file
   eco_read_spef $spef_file
+  reload_flow_sdc {eco_read_spef $spef_file}
 }
 
 # Legalization of a round's new and resized cells, and a detailed route of the nets that

@@ -17,6 +17,7 @@ global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $report_dir/route_congestion.rpt
 utl::teeFileEnd
 estimate_parasitics -global_routing
+reload_flow_sdc {estimate_parasitics -global_routing}
 report_setup global_route
 
 # Clock nets split on the global route

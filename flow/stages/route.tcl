@@ -43,6 +43,11 @@ write_spef $build_dir/6_route.spef
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $build_dir/6_route.spef
 }
+reload_flow_sdc {
+  foreach corner [list $setup_corner $hold_corner] {
+    read_spef -corner $corner $build_dir/6_route.spef
+  }
+}
 report_slack route "after detailed route, extracted"
 report_setup route
 
