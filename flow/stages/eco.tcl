@@ -352,21 +352,28 @@ if {$edit_mode eq "full"} {
   # it; the register's QN then drove 2.4 fF where repair still read 5.0 fF, and
   # row_format[85]_reg/D went from +13.0 ps of hold at FF on the routed database to +4.7 ps
   # after the ECO, under the bank's 10 ps guard. So the first round's result is extracted, and
-  # when its hold reads under the guard or its setup under the ECO's margin, hold and setup
-  # are repaired once more on those parasitics and the changed nets routed again. The second
-  # round adds buffers beside the endpoints it repairs and removes none, so what it changes
-  # in a driver's load is small.
-  eco_extract $build_dir/6_eco.spef
+  # when its hold reads under the guard or its setup under zero, hold and setup are repaired
+  # once more on those parasitics and the changed nets routed again. Setup between zero and
+  # the ECO's margin does not start a second round: the margin is there for the route of the
+  # changed nets, which is now behind it, and sign-off reads this extraction; a second round
+  # costs the top a route of about 80 minutes. The second round adds buffers beside the
+  # endpoints it repairs and removes none (-skip_buffer_removal: on the top of 1078db9 the
+  # setup repair's buffer removal crashed OpenROAD in Resizer::stitchTrees after the first
+  # round's route, and the round's database was lost with it), so what it changes in a
+  # driver's load is small. The first round's database and SPEF are saved before it
+  # (6_eco_round_1.odb and .spef), so that a second round that fails leaves them.
+  eco_extract $build_dir/6_eco_round_1.spef
+  write_db $build_dir/6_eco_round_1.odb
   report_slack eco_round_1 "after the first ECO round, extracted"
   set round_setup [eco_setup_wns]
   set round_hold [eco_hold_wns]
   puts [format "eco: after the first round setup WNS %.2f ps, hold WNS %.2f ps, %d router markers" \
     $round_setup $round_hold $markers]
-  if {$markers == 0 && ($round_hold < $eco_hold_guard || $round_setup < $setup_margin(eco))} {
+  if {$markers == 0 && ($round_hold < $eco_hold_guard || $round_setup < 0.0)} {
     puts "eco: second round"
     set before [eco_placement_snapshot]
     global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin(eco)
+    repair_timing -setup -setup_margin $setup_margin(eco) -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin
     set markers [eco_place_and_route $before 2]
   } else {
@@ -389,7 +396,9 @@ report_utilization eco
 save_stage 6_eco
 
 # Extraction of the result (the first round's stands when no second round followed it)
-if {!$eco_spef_current} {
+if {$eco_spef_current} {
+  file copy -force $build_dir/6_eco_round_1.spef $build_dir/6_eco.spef
+} else {
   eco_extract $build_dir/6_eco.spef
 }
 report_slack eco "after the ECO, extracted"
