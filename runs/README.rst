@@ -359,6 +359,25 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
      - 0 router markers (7 passes: 8,816, 795, 594, 52, 4, 4, 0; 1 h 59 min on 14 threads)
      - 8.6%, 34,171 cells
 
+   * - bank on the flow of 1078db9, ECO again on 46dc15c (`third-build`_)
+     - adf_bank
+     - signed off (46dc15c)
+     - +35.4 after the ECO (+35.8 routed, +14.2 at global route, +35.3 after the tree, +65.8 placed)
+     - 0
+     - +10.3 at FF after the second ECO round (+4.7 after the first, -4.3 routed)
+     - 0
+     - 0 router markers (8 passes, 28.3 min on 8 threads; ECO rounds 17.3 and 15.9 min on 4)
+     - 58.5%, 19,809 cells
+   * - top on bank 1078db9 (`third-build`_)
+     - yreka_adf
+     - ECO, crashed in its second round
+     - -7.2 routed, +3.95 after the first ECO round (+11.8 at global route, +22.1 after the tree, +57.4 placed)
+     - -7.2 routed
+     - -10.8 at FF routed, +8.55 after the first ECO round
+     - 0
+     - 0 router markers (5 passes: 9,239, 933, 568, 28, 0; 77.1 min on 10 threads); ECO route of 198 nets clean in 78.8 min
+     - 8.8%, 35,730 cells routed
+
 .. _top-route-calibration: top-route-calibration.rst
 .. _top-bank-pin-slew: top-bank-pin-slew.rst
 .. _bank-place-bank-id: bank-place-bank-id.rst
@@ -378,3 +397,4 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
 .. _top-bridge-clock: top-bridge-clock.rst
 .. _bank-gate-leaves: bank-gate-leaves.rst
 .. _bank-gate-twins: bank-gate-twins.rst
+.. _third-build: third-build.rst
