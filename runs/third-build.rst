@@ -231,3 +231,39 @@ net carries hold buffers: at FF the reference is early-derated to 340.2 ps and
 ``u_lookup.select_q[13]_reg`` late-derated to 394.9 ps, so with the specification's 0 ps
 minimum input delay the 15 ps path needs about 68 ps more, which six hold buffers on
 ``mr_table[0]``'s net give, at 160 ps of SS setup. Neither is visible at placement; not fixed.
+
+Rebuild on the flow of 8759445 (not finished in the session)
+------------------------------------------------------------
+
+With the derate-carrying views, the SDC read after the parasitics and the refitted layer RC,
+every stage of both levels reruns. Started from the build cache at the end of the session
+(``make abstract-place-adf_bank THREADS=8``, then ``make abstract-adf_bank THREADS=8`` beside
+``make place-yreka_adf THREADS=6``, then ``make image-yreka_adf THREADS=10``):
+
+::
+
+  bank placement     SS setup +70.7 ps, 17,867 cells
+  bank tree          SS setup +72.6, FF hold +10.1 ps; SS skew 114.8 ps; 19,037 cells
+  bank global route  SS setup +2.0, FF hold -109.5 ps
+  bank route         15,449 3,846 3,475 183 12 1 1 0 markers (8 passes, 23.0 min on 8 threads);
+                     extracted SS +69.2, FF hold -65.8 ps
+  bank ECO           13 slew rescues, 4 clock rescues (format_map[558]_reg/CLK at 305.7 ps SS);
+                     changed nets: 603 markers after 12 passes; every wire out and routed again
+                     on its guides: 15,824 ... 604 603 603 603 603 603 603, stopped at 603;
+                     SS +69.8, FF hold +10.3 ps; no second round (markers)
+  top placement      SS setup +60.5 ps, 29,570 cells
+
+- The global route's hold miss is one byte gate's clock net: after the repair rounds its route
+  was 50.2 fF with 406 ps of slew at FF and 135 ps of wire to ``format_map[553]_reg/CLK``
+  (capture at 277.5 ps against about 130 ps for its neighbours). The clock split runs before
+  the repair rounds, which moved and rerouted the net; it is not run again after them.
+- The ECO's 603 markers are shorts, end-of-line and spacing markers on the nets that the ECO
+  made (the slew rescue buffers' nets, ``eco_slew_N_net``, and repair_design's new nets), on M2
+  to M5; the router's full pass does not clear them. Not traced.
+- Project checks on this bank's route stage: stage-to-stage 1 endpoint (``cfg_rdata[8]_reg/D``
+  +266.29 ps after the tree, +2.04 ps at global route), none from placement to the tree and
+  none from global route to extraction; correlation: capacitance within 0.7% on every layer
+  with the refitted RC, 74.6% of 1,511 long nets within 10% on the global-route estimate (58.3%
+  on placement).
+
+This bank has no whole run; the bank of record stays the one of 46dc15c.

@@ -66,8 +66,8 @@ is the top built on bank 1078db9 in the same record, to detailed route (its ECO 
 | Channels | at most 12 um | top 5.18 um; bank side channels 11.0 um | `scripts/check_floorplan.tcl` in CI |
 | Outline | bank at most 12,020 um2, top 157,600 um2 | bank 12,019 um2, top 157,590 um2; the goals pass at both levels (89db931) | `signoff run` goals |
 | Power | reported | bank 31.03 mW at TT on the workload run (46dc15c); top 290.71 mW with each bank at that figure (89db931) | `signoff run` |
-| Estimates against extraction | 5% capacitance per layer, 95% of long nets within 10% | bank: capacitance within 5% on every layer (worst M3 +4.31%); 75.9% of 1,417 nets over 50 um within 10% on the global-route estimate, 59.4% on the placement estimate (1078db9 route). Top: capacitance +10.55% on M2 to -9.81% on M5; 72.2% of 12,054 long nets within 10% on the global-route estimate (89db931). Layer RC refitted to bank 1078db9 and top 89db931 in bbb466e, not yet built with | `make correlation-LEVEL` |
-| Stage-to-stage slack | no endpoint worse by over 15 ps | bank: 5 endpoints, SRAM inputs and one clock-gate enable (1078db9 route). Top: 45 endpoints, 40 of them port paths from placement to the tree (1078db9, to route) | `make stage-slack-LEVEL` |
+| Estimates against extraction | 5% capacitance per layer, 95% of long nets within 10% | bank: capacitance within 5% on every layer (worst M3 +4.31%); 75.9% of 1,417 nets over 50 um within 10% on the global-route estimate, 59.4% on the placement estimate (1078db9 route). Top: capacitance +10.55% on M2 to -9.81% on M5; 72.2% of 12,054 long nets within 10% on the global-route estimate (89db931). Layer RC refitted to bank 1078db9 and top 89db931 in bbb466e; the unfinished rebuild's bank route on it (8759445): capacitance within 0.7% on every layer, 74.6% of 1,511 long nets | `make correlation-LEVEL` |
+| Stage-to-stage slack | no endpoint worse by over 15 ps | bank: 5 endpoints, SRAM inputs and one clock-gate enable (1078db9 route); 1 on the unfinished rebuild's bank route (8759445). Top: 45 endpoints, 40 of them port paths from placement to the tree (1078db9, to route) | `make stage-slack-LEVEL` |
 | Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 passed, lock compared (46dc15c; bank 1078db9 failed clocks by 0.35 ps). Top: SIGNOFF FAIL, 28 passed, drc failed (89db931); no whole run since | `signoff run`, `runs/third-build.rst` |
 
 Cell counts: a bank has 18,292 synthesized cells and 3,272 scan flops behind 176 byte gates
@@ -103,6 +103,11 @@ Open:
   into bank 3). Views that carry them are in the flow since bbb466e (scratch: +2.43 ps through
   them against +5.1 ps flat); no top has been repaired on them.
 - Flat timing: no top of the current flow has a final database.
+- The rebuild on the current flow (8759445) stopped short with the session: its bank routed
+  clean (extracted SS +69.2 ps), and its ECO left 603 router markers on the nets that the ECO
+  itself made, which a full reroute on the guides did not clear; its global route also showed
+  a byte gate's clock net rerouted long by the repair rounds (FF hold -109.5 ps there), which
+  the ECO's clock rescue then took in hand (`runs/third-build.rst`). Neither is traced.
 - Estimates against extraction at both levels: 75.9% (bank 1078db9) and 72.2% (top 89db931) of
   long nets within 10% on the global-route estimate against 95%. The layer RC refit of bbb466e
   brings each layer's capacitance to the last builds; the delay share needs more than that.
