@@ -258,8 +258,13 @@ every stage of both levels reruns. Started from the build cache at the end of th
   (capture at 277.5 ps against about 130 ps for its neighbours). The clock split runs before
   the repair rounds, which moved and rerouted the net; it is not run again after them.
 - The ECO's 603 markers are shorts, end-of-line and spacing markers on the nets that the ECO
-  made (the slew rescue buffers' nets, ``eco_slew_N_net``, and repair_design's new nets), on M2
-  to M5; the router's full pass does not clear them. Not traced.
+  made, on M2 to M5; the router's full pass does not clear them. The nets with the most markers
+  fan out widely from buffers that sit together: ``net6902`` (79 markers) and ``net6903`` are
+  driven by repair_design's ``wire6903`` and ``wire6904`` with 17 and 18 loads, and beside them
+  (51.1, 33.5 um) the slew rescue's ``eco_slew_10`` drives 19 loads (72 markers); ``eco_slew_11``
+  and ``eco_slew_12`` drive 44 and 43 (read in a scratch session of the ECO database). This
+  build's route left 66 pins over a limit, against 56 and 30 on the two builds before it, and
+  the rescue puts one BUFx4 at the driver of a net of any fanout. Not traced further.
 - Project checks on this bank's route stage: stage-to-stage 1 endpoint (``cfg_rdata[8]_reg/D``
   +266.29 ps after the tree, +2.04 ps at global route), none from placement to the tree and
   none from global route to extraction; correlation: capacitance within 0.7% on every layer
