@@ -252,6 +252,10 @@ every stage of both levels reruns. Started from the build cache at the end of th
                      on its guides: 15,824 ... 604 603 603 603 603 603 603, stopped at 603;
                      SS +69.8, FF hold +10.3 ps; no second round (markers)
   top placement      SS setup +60.5 ps, 29,570 cells
+  top tree           SS setup +38.7, FF hold +10.0 ps; SS insertion 661.4 to 724.0 ps,
+                     skew 62.6 ps; 34,337 cells (on this bank's views, ECO markers and all)
+  top global route   SS setup +12.1, FF hold +1.8 ps; detailed route under way when the
+                     session ended and stopped there
 
 - The global route's hold miss is one byte gate's clock net: after the repair rounds its route
   was 50.2 fF with 406 ps of slew at FF and 135 ps of wire to ``format_map[553]_reg/CLK``
