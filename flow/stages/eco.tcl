@@ -147,11 +147,17 @@ proc eco_place_and_route {before round} {
   check_placement -verbose
 
   # Nets to route again
-  # First only the nets on new, resized or moved cells are taken out and routed, for at most
-  # eco_incremental_passes router passes; if markers remain, every signal wire is taken out
-  # and routed again on its guides, to the router's own end. On the bank's first ECO the 205
-  # nets of the new and moved cells left 167 markers that 60 passes did not clear, on a
-  # database that the route stage had left clean; the full route took 48 minutes there.
+  # Only the nets on new, resized or moved cells are taken out and routed, for at most
+  # eco_incremental_passes router passes. Markers left then are reported and not chased
+  # further: on the bank of 8759445 the changed nets (repair_design and the slew rescue had
+  # split 34 long nets of 12 to 45 loads) left 603 markers, all on the ECO's new nets and
+  # their neighbours, that neither a full detailed route on the guides (33 minutes) nor a new
+  # global route of the die and a full detailed route (25 minutes) changed by one, at the same
+  # coordinates each time. The written database has no wire at those places (an M5 short
+  # named on eco_slew_9_net6917 at 19.40, 31.85 um lies on net5281's wire alone; an M3
+  # spacing marker at 26.09, 32.94 um touches no signal wire), and sign-off's routing check
+  # of that database, read back in a session of its own, found no short and no spacing
+  # marker there. Sign-off's routing check judges the written database.
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -235,11 +241,6 @@ proc eco_place_and_route {before round} {
   set eco_incremental_passes 12
   set markers [eco_detailed_route changed_$round [list -droute_end_iter [expr {$eco_incremental_passes - 1}]]]
   puts "eco: $markers markers after routing the changed nets ([expr {[clock seconds] - $route_start}] s)"
-  if {$markers > 0} {
-    set rerouted [take_out_wires [$block getNets]]
-    puts "eco: every signal wire taken out ($rerouted nets) and routed again on its guides"
-    set markers [eco_detailed_route all_$round {}]
-  }
   puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s"
   return $markers
 }
@@ -362,14 +363,20 @@ if {$edit_mode eq "full"} {
   # round's route, and the round's database was lost with it), so what it changes in a
   # driver's load is small. The first round's database and SPEF are saved before it
   # (6_eco_round_1.odb and .spef), so that a second round that fails leaves them.
-  eco_extract $build_dir/6_eco_round_1.spef
+  # The database is written before the extraction, since extract_parasitics drops the
+  # router's patch wires from the database in the session: the bank of 8759445, saved after
+  # it, failed sign-off's routing check on 6,253 M2 minimum-area and 2,502 M3 corner-spacing
+  # markers. With no second round the stage's database is that file. A second round's route
+  # patches again the wires that it checks, as on the bank of 46dc15c, whose second round
+  # followed this extraction and whose database passed sign-off's routing check.
   write_db $build_dir/6_eco_round_1.odb
+  eco_extract $build_dir/6_eco_round_1.spef
   report_slack eco_round_1 "after the first ECO round, extracted"
   set round_setup [eco_setup_wns]
   set round_hold [eco_hold_wns]
   puts [format "eco: after the first round setup WNS %.2f ps, hold WNS %.2f ps, %d router markers" \
     $round_setup $round_hold $markers]
-  if {$markers == 0 && ($round_hold < $eco_hold_guard || $round_setup < 0.0)} {
+  if {$round_hold < $eco_hold_guard || $round_setup < 0.0} {
     puts "eco: second round"
     set before [eco_placement_snapshot]
     global_route -start_incremental
@@ -393,7 +400,13 @@ check_antennas -report_file $report_dir/eco_antenna.rpt
 
 report_cell_counts eco
 report_utilization eco
-save_stage 6_eco
+if {$eco_spef_current} {
+  # The first round's database, written before its extraction (above)
+  file copy -force $build_dir/6_eco_round_1.odb $build_dir/6_eco.odb
+  puts "stage: wrote $build_dir/6_eco.odb (the first round's database)"
+} else {
+  save_stage 6_eco
+}
 
 # Extraction of the result (the first round's stands when no second round followed it)
 if {$eco_spef_current} {
