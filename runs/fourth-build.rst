@@ -1,0 +1,101 @@
+Fourth build: both levels on one flow, the ECO's patch wires, and the bank signed off in the checkout
+=====================================================================================================
+
+``build/`` kept the stages of the rebuild on the flow of 8759445 (``runs/third-build.rst``), so
+this build reran only the stages whose inputs changed. Commands, in this order:
+
+::
+
+  make image-adf_bank abstract-adf_bank THREADS=8     bank ECO, finish, picture and views (flow of
+                                                      3161e41; synthesis to detailed route are the
+                                                      8759445 build's, at THREADS=8)
+  make signoff-adf_bank SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4
+  make correlation-adf_bank stage-slack-adf_bank slvt-adf_bank utilization-adf_bank THREADS=3
+  make image-yreka_adf THREADS=10                     top, tree to finish, on the bank's final views
+                                                      (placement is the 8759445 build's, at THREADS=6)
+
+Bank
+----
+
+::
+
+  stage         figure                                   this build
+  placement     SS setup WNS, cells, utilization         +70.7, 17,867, 53.9%
+  tree          SS setup, cells; SS insertion and skew   +72.6, 19,037; 219.7 to 334.5 ps, 114.8 ps
+  global route  SS setup after the route, the clock      -320.9, -259.4, +8.4, +2.0
+                split and each repair round
+                FF hold                                  -109.5
+  route         markers after each pass                  15,449 3,846 3,475 183 12 1 1 0 (8 passes,
+                                                         23.0 min on 8 threads)
+                extracted SS setup, FF hold, cells       +69.2, -65.8, 19,458
+  ECO           SS setup, FF hold, cells                 +79.6, +10.2, 19,497 (first round; no second)
+
+The ECO's start: 66 pins over a slew or capacitance limit and a register clock pin at 305.7 ps
+of slew at SS. repair_design buffered 21 nets (10 buffers), the slew rescue 13 more (BUFx4
+beside the driver, 3 to 44 loads), the clock rescue 4 register clock pins of one byte gate, and
+hold repair 12 endpoints; 39 cells new, resized or moved, 34 nets routed again in 12 router
+passes (13.6 min on 8 threads).
+
+Two findings in the ECO stage
+-----------------------------
+
+**Patch wires lost (fixed, 3161e41).** The ECO of the flow of 8759445 wrote its database after
+extracting the first round, and ``extract_parasitics`` drops the router's patch wires from the
+database in the session. ``signoff run signoff/adf_bank.toml --only routing,drc,lvs,antenna``
+with its own ``--out`` on that database: routing FAIL with 6,253 M2 and 521 M3 minimum-area and
+528 M2, 2,502 M3, 1,785 M4, 252 M5 and 6 M6 corner-spacing markers; lvs FAIL on 3 database
+wires missing from the GDS. The bank of 46dc15c had passed; there a second round's route came after that extraction and
+before the database was written. The ECO now writes the first round's
+database before the extraction and, with no second round, that file is the stage's database.
+
+**603 router markers that the database does not hold.** The route of the changed nets ended
+with 603 markers (281 shorts, 170 end-of-line keep-outs, 88 spacing, 33 cut-spacing, 25
+end-of-line spacing, 6 cut shorts), every one on a net that the ECO made (the 10 nets of
+repair_design's buffers and the 13 of the slew rescue) or a neighbour of one. A full detailed
+route on the guides (previous session, 33 min) and a new global route of the die with a full
+detailed route (this build, about 22 min on 8 threads after a global route without overflow) each ended with the same 603
+markers at the same coordinates. The written database has no wire there: the short named on
+eco_slew_9_net6917 at (19.40, 31.85) um on M5 lies on net5281's wire alone, and no signal wire
+touches the M3 spacing marker at (26.09, 32.94) um (odb scratch sessions reading every wire
+shape). Sign-off's routing check, which reads the routed nets back in a session of its own,
+found neither. The ECO now reports such markers and routes no further; sign-off's routing check
+judges the database. The markers are the router's in its own session; their cause inside the
+router was not traced.
+
+Bank sign-off
+-------------
+
+``make signoff-adf_bank SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` in the checkout, lock compared:
+
+::
+
+  SIGNOFF PASS adf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  setup/func/SS   0.079972 ns, bank_number[1]_reg/QN to clkgate_twin_55/ENA
+  hold            0.010333 ns (FF)
+  slew/func/TT    52.631 ps (at most 60), format_map[68]_reg/CLK
+  port_skew SS    0.040624 ns (at most 0.04545), cfg_rdata[11]_reg/CLK
+  drop            VDD 0.23471 %, VSS 0.248 % (at most 0.7)
+  power           30.977 mW
+  drc             0 on 36 of 130 windows; lvs 7 of 7; routing 6 of 6
+
+The project's checks on this bank (``make ... THREADS=3``):
+
+::
+
+  slvt-adf_bank          PASS, 4.5% of 19,497 cells (cap 32%)
+  utilization-adf_bank   PASS, 53.7%, channels 0.00 to 29.92 um
+  correlation-adf_bank   FAIL, capacitance within 0.42% on M2 to M6; 74.9% of 1,507 nets over 50 um
+                         within 10% on the global-route estimate (59.8% on the placement estimate)
+  stage-slack-adf_bank   FAIL, 1 endpoint: cfg_rdata[8]_reg/D +266.29 ps after the tree, +2.04 ps
+                         at global route (margin 40); extracted +79.49 ps or better everywhere
+
+The stage-slack endpoint, traced (scratch session on ``6_global.odb`` with global-route
+parasitics): format_map[1128]_reg/QN drives 3 loads over 53.2 fF with 697.2 ps of slew and
+172.3 ps of wire delay at SS. The global route's last incremental reroute, after the second
+repair round, took that net round a congested patch of the configuration rows; nothing repaired
+it after, the detailed route followed the guide, and the ECO gave it a buffer (eco_slew_1, 697
+ps at the ECO's start). The same reroute took the byte gate clock net of
+u_config.g_format[1].g_word[7].u_word.g_byte[1] long: 145.5 ps of wire to format_map[558]_reg/CLK
+(4 loads, the gate at 73.1, 64.0 um and two loads 20 um east), which the ECO's clock rescue took
+in hand. Not fixed in this build: a fix to the global-route stage reroutes the bank from its
+global route and the top from its tree.
