@@ -378,6 +378,25 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
      - 0 router markers (5 passes: 9,239, 933, 568, 28, 0; 77.1 min on 10 threads); ECO route of 198 nets clean in 78.8 min
      - 8.8%, 35,730 cells routed
 
+   * - bank on the flow of 8759445, ECO on 3161e41, in the checkout (`fourth-build`_)
+     - adf_bank
+     - signed off (whole run in the checkout, lock compared)
+     - +79.6 after the ECO (+69.2 routed, +2.0 at global route, +72.6 after the tree, +70.7 placed)
+     - 0
+     - +10.2 at FF after the ECO (-65.8 routed, -109.5 at global route)
+     - 0
+     - 0 router markers (8 passes, 23.0 min on 8 threads); ECO route of 34 nets 13.6 min on 8 (603 in-session router markers that the database does not hold; sign-off's routing check passes)
+     - 58.0%, 19,497 cells
+   * - top on that bank (`fourth-build`_)
+     - yreka_adf
+     - routed; ECO running at this record
+     - +16.1 routed (+23.3 at global route, +38.7 after the tree, +60.5 placed)
+     - 0
+     - +6.0 at FF routed (+8.4 at global route)
+     - 0
+     - 0 router markers (5 passes: 8,872, 810, 525, 14, 0; 81.6 min on 10 threads)
+     - 8.8%, 34,983 cells routed
+
 .. _top-route-calibration: top-route-calibration.rst
 .. _top-bank-pin-slew: top-bank-pin-slew.rst
 .. _bank-place-bank-id: bank-place-bank-id.rst
@@ -398,3 +417,4 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
 .. _bank-gate-leaves: bank-gate-leaves.rst
 .. _bank-gate-twins: bank-gate-twins.rst
 .. _third-build: third-build.rst
+.. _fourth-build: fourth-build.rst

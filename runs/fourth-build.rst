@@ -99,3 +99,58 @@ u_config.g_format[1].g_word[7].u_word.g_byte[1] long: 145.5 ps of wire to format
 (4 loads, the gate at 73.1, 64.0 um and two loads 20 um east), which the ECO's clock rescue took
 in hand. Not fixed in this build: a fix to the global-route stage reroutes the bank from its
 global route and the top from its tree.
+
+Top on the signed-off bank
+--------------------------
+
+::
+
+  stage         figure                                   this build             top 1078db9 (third build)
+  placement     SS setup WNS, cells                      +60.5, 29,570          +57.4, 29,693
+  tree          SS setup, FF hold, cells                 +38.7, +10.0, 34,337   +22.1, +10.0, 35,127
+                SS insertion and skew                    661.4 to 724.0, 62.6   -, 63.7
+  global route  SS setup, FF hold; overflow              +23.3, +8.4; none      +11.8, -4.9; none
+  route         markers after each pass                  8,872 810 525 14 0     9,239 933 568 28 0
+                minutes on 10 threads                    81.6                   77.1
+                extracted SS setup, FF hold, cells       +16.1, +6.0, 34,983    -7.2, -10.8, 35,730
+
+Against the third build the top gains 16.6 ps at the tree, 11.5 ps at global route and 23.3 ps
+extracted at SS, and 16.8 ps of extracted hold at FF: its tree and repairs now read the bank's
+views with the derates in their input checks, and every stage reads the SDC after its
+parasitics (bbb466e).
+
+The routed top met the ECO's setup margin (10 ps) and hold guard (5 ps) but had 3 pins over a
+slew limit at SS, so the ECO ran its full repair: repair_design buffered 38 nets (37 buffers),
+and the slew rescue added 9 buffers, 8 of them beside wire buffers that repair_design had
+inserted a moment before (wire35113 to wire35120, read at 289 to 320 ps on the extracted wire
+of the net before the split, since the session has no estimate of the new nets). That is a
+weakness of the rescue: it reads stale parasitics on nets that repair_design has just split,
+and adds buffers that nothing needs. 151 cells new, resized or moved, 142 nets routed again.
+The router's first attempt ran two passes (23.2 and 23.9 min on 10 threads, 2,065 and 695
+markers) and then stopped with DRT-1231 at op_data[232]_reg/D; the stage took out the wires of
+that register's 5 nets and started the router again. That attempt was still running when the
+session had to land, and was stopped: the top has no ECO database, no final database and no
+whole sign-off run on this build.
+
+Stage-to-stage on the top to its route (``make stage-slack-yreka_adf``): FAIL, 6 endpoints
+(45 on top 1078db9). From placement to the tree 5, all port paths (u_lookup.select_q[4]_reg/D
+282.73 to 38.67 ps the worst; req_row[9], req_row[29], req_valid[1] and
+u_lookup.request_error[1]), from the tree to global route 1 (req_row[29]_reg/D 41.39 to 23.35
+ps), none from global route to extraction (lowest +16.08 ps).
+
+Estimates against extraction on the top's route (``scripts/correlation.tcl`` with
+``CORRELATION_ODB=build/yreka_adf/6_route.odb`` and its SPEF, since the top has no final
+database on this build): wire capacitance of the refitted layer RC within 0.87% on every layer
+(M2 +0.87%, M3 -0.03%, M4 +0.25%, M5 -0.55%, M6 -0.59%, M7 +0.72%; on top 89db931, before the
+refit, +10.55% on M2 to -9.81% on M5), and 75.3% of 12,022 nets over 50 um within 10% of their
+extracted stage delay on the global-route estimate (69.2% on the placement estimate), against
+95%.
+
+Next on this build: the top's ECO from its routed database (``make image-yreka_adf``), then
+``make bumps-yreka_adf`` and the top's whole run, flat timing, correlation and stage-to-stage on
+the final databases. The slew rescue's reading of nets that repair_design has just split is to
+be mended before or with that ECO; mending it changes the bank's ECO stage as well: on the bank
+of this build 2 of the 13 rescues (eco_slew_0 and eco_slew_4) drive nets that repair_design had
+split in the same round (its buffers wire6906 and wire6908 are among their loads; odb scratch
+session on ``6_eco.odb`` against the instances of ``6_route.odb``), so the bank's ECO, views
+and sign-off, and the top from its tree, are to be made again with it.
