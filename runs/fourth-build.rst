@@ -154,3 +154,13 @@ of this build 2 of the 13 rescues (eco_slew_0 and eco_slew_4) drive nets that re
 split in the same round (its buffers wire6906 and wire6908 are among their loads; odb scratch
 session on ``6_eco.odb`` against the instances of ``6_route.odb``), so the bank's ECO, views
 and sign-off, and the top from its tree, are to be made again with it.
+
+Flat timing on the top's route stage (a scratch run of ``scripts/flat_timing.tcl`` with
+``FLAT_TOP_NETLIST`` written from ``6_route.odb`` by write_verilog, ``FLAT_TOP_SPEF`` the route
+stage's SPEF and the signed-off bank's netlist and SPEF; not ``make flat-timing``, which reads
+the final databases): FAIL on slew alone. Setup +19.16 ps at SS (into
+g_bank[3].u_bank/u_config.cfg_wdata_q[4]_reg/D, where the top's own route stage reads +16.1 ps
+through the views), hold +5.96 ps at FF (the top's route stage: +6.0 ps), hold across the banks
++13.26 ps, both modes; 3 pins over the 320 ps slew limit at SS in both modes, all bank inputs'
+hold buffers behind the top's wires (g_bank[3].u_bank/hold6099/A 345.6 ps the worst) — the 3
+pins that sent the top's ECO into its full repair.

@@ -41,7 +41,7 @@ the top built on it in the same record. "Bank 46dc15c" and "top 1078db9" are tho
 | Setup and hold after the tree | met, 10 ps hold margin | bank SS +72.6 ps, 19,037 cells, SS skew 114.8 ps; top SS +38.7, FF hold +10.0 ps, SS skew 62.6 ps, 34,337 cells (3161e41) | `make clock-LEVEL` |
 | Setup and hold at global route | met | bank SS +2.0, FF hold -109.5 ps (one byte gate's clock net rerouted long by the last incremental reroute, `runs/fourth-build.rst`); top SS +23.3, FF hold +8.4 ps; no overflow at either level (3161e41) | `make groute-LEVEL` |
 | Extracted setup and hold | met | bank route stage SS +69.2, FF hold -65.8 ps, after the ECO +79.6 and +10.2 ps (3161e41). Top route stage SS +16.1, FF hold +6.0 ps; its ECO (3 pins over the slew limit) was stopped unfinished (3161e41); the last finished top read +19.1 and +9.7 ps after its ECO (89db931) | route and ECO stage reports |
-| Flat timing across the hierarchy | met in both modes, SS, TT, FF | not met on a finished top: -17.74 ps at SS into bank 3 on the second rebuild, whose bank views left the derates out of their input checks; with that top and bank 1078db9 a scratch run passes in func (setup +5.1 ps, hold across the banks +15.01 ps). No top of the current flow has a final database | `make flat-timing` |
+| Flat timing across the hierarchy | met in both modes, SS, TT, FF | not met on a finished top: -17.74 ps at SS into bank 3 on the second rebuild, whose bank views left the derates out of their input checks; with that top and bank 1078db9 a scratch run passes in func (setup +5.1 ps, hold across the banks +15.01 ps). No top of the current flow has a final database; on the route stage of top 3161e41 with the signed-off bank a scratch run reads setup +19.16 ps at SS and hold +5.96 ps at FF in both modes, and 3 bank-input hold buffers over the slew limit (345.6 ps), which its ECO was to repair (`runs/fourth-build.rst`) | `make flat-timing` |
 | Detailed routing | no marker | bank: 15,449 markers after the first pass, none after the eighth, 23.0 min on 8 threads; ECO route of 34 nets, 13.6 min on 8 threads, sign-off's routing check clean (3161e41). Top: 8,872 after the first pass, none after the fifth, 81.6 min on 10 threads (3161e41) | `make route-LEVEL`, `make eco-LEVEL` |
 | DRC and LVS | clean | bank: drc clean on its 36 of 130 windows, lvs clean (3161e41). Top: lvs clean; drc 18 M4.S.2 on 317 of 1,581 windows, at the bank's SRAM-grid vias that the bank no longer has (top 89db931; no whole run of a top on a bank without them) | `signoff run` |
 | Static IR drop | 0.7% in a bank, 1.8% top | bank 0.235% VDD, 0.248% VSS (3161e41); top 1.765% VDD (inside bank 5), 1.542% VSS (89db931) | `signoff run` |
