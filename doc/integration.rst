@@ -352,5 +352,9 @@ integration does.
      - The same set for the bank that the top was closed with, which a flat netlist or
        parasitic view of the chip needs.
 
+A flat run of the block must derate the SRAM ``fakeram_256x128`` as the bank's SDC does: arcs
+0.90 early and 1.10 late, setup and hold checks 1.10. The top's SDC cannot name the SRAMs inside
+the bank views, and their Liberty is typical only.
+
 The block is not signed off yet. The views of the final signed-off run replace these, and the
 run is named in the manifest.

@@ -275,7 +275,8 @@ packet's ``op_valid``, ``op_data``, ``op_byte_valid`` and ``op_error`` are shown
 t + 9 only. A slot with ``mr_valid`` low gives ``op_valid`` low in cycle t + 9.
 A packet with ``mr_valid`` high and no active result still gives ``op_valid`` high with all
 bytes and byte valids zero. ``op_data`` and ``op_byte_valid`` are zero in every cycle in which
-``op_valid`` is low, except while the core is in reset.
+``op_valid`` is low, except in cycles a + 2 to a + 6 of a core reset (Resets), which may still
+carry bytes of the dropped packets.
 
 The block accepts a lookup set at every edge, so its throughput is one set, up to 1,024 bits of
 action data read, per core cycle. Nothing stalls.
@@ -345,7 +346,7 @@ Top registers
      - STATUS
      - RW1C
      - Sticky error bits: 0 table, 1 range, 2 bank conflict, 3 byte collision, 4 row access
-       timeout. Writing 1 clears a bit.
+       timeout. Writing 1 clears a bit. Other bits read as 0.
    * - 0x0044
      - ERROR_COUNT
      - RW
@@ -353,11 +354,13 @@ Top registers
    * - 0x0048
      - INFO
      - RO
-     - Bits 3:0 give ``NUM_BANKS``.
+     - Bits 3:0 give ``NUM_BANKS``. Other bits read as 0.
 
 STATUS bits 0 to 3 and ERROR_COUNT are updated at the edge that ends the cycle in which the
 packet is shown on ``op_``. When an increment and a write of ERROR_COUNT meet at one edge, the
-write wins. When a bit is set by an error and cleared by a write at one edge, it stays set. STATUS bit 4 is set at
+write wins. Bytes without a strobe keep their value from before that edge. A write of STATUS or
+ERROR_COUNT takes effect at edge h + 3, and a read returns their value in cycle h + 2, where h is
+the last core cycle of its handshake. When a bit is set by an error and cleared by a write at one edge, it stays set. STATUS bit 4 is set at
 the edge where the timed-out access ends.
 
 Bank windows
@@ -424,12 +427,15 @@ The slave handles one access at a time. The cases where requests meet:
      - Write does nothing, read returns 0, both with DECERR.
    * - Overhead or format write against packets in flight
      - Packets presented in or before the cycle of the AW and W handshake use the old value.
-       Packets presented after the cycle in which BVALID is first high use the new value. Each
+       Packets presented after the ``cfg_clk`` cycle in which BVALID is first high use the new
+       value. Each
        packet in between uses either the old or the new value throughout.
    * - Row write or read against lookups on the same bank
      - Lookups go first and are never delayed. The row access waits for an idle slot. Lookups
        presented in or before the cycle of the AW and W handshake read the old row, those
-       presented after the cycle in which BVALID is first high read the new one.
+       presented after the ``cfg_clk`` cycle in which BVALID is first high read the new one.
+       Between the two, lookups presented before the idle slot that the command uses read the
+       old row and later ones the new row.
    * - Two results on one bank
      - The lowest result index keeps the bank (bank conflict).
    * - Two banks on one operand byte
@@ -452,7 +458,9 @@ AXI handshakes
 --------------
 
 The slave waits for both AWVALID and WVALID before it raises AWREADY and WREADY together for
-one cycle. It raises ARREADY for one cycle when ARVALID is high and no write is waiting. The
+one cycle. It raises ARREADY for one cycle when ARVALID is high and no write is waiting (a write is
+waiting once its AWVALID and WVALID have both been high at a ``cfg_clk`` edge before the one at
+which ARREADY would rise). The
 response follows the access in the core domain: BVALID or RVALID rises once the access is done
 and stays high until BREADY or RREADY. The next access can be accepted after the response
 handshake. No READY rises while either domain is in reset.
@@ -475,7 +483,9 @@ SRAM contents are kept. The header vector is not affected.
 * Results presented in cycles a to e are ignored. Results presented in cycle e + 1 are looked
   up as usual and appear in cycle e + 10.
 * While the core is in reset the AXI slave raises no READY. An access already accepted ends
-  with SLVERR, its effect undefined, within 8 ``cfg_clk`` cycles of the start of the reset.
+  with SLVERR within 8 ``cfg_clk`` cycles of the start of the reset, except that a response
+  first shown in cycle a + 1 or earlier may be the usual one. A write ended this way may or may
+  not have been carried out, and nothing else is changed.
 * Once the core reset has ended and the cfg reset is not applied, an access presented in the
   first ``cfg_clk`` cycle after cycle e is accepted and acts as usual.
 
