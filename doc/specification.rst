@@ -915,18 +915,15 @@ Estimates against extraction
 
 The per-layer RC used for placement, clock tree and global routing estimates is fitted to
 extraction of this block's routed databases, one set for each level, because the top's sparse
-vertical layers measure up to 30% below the bank's. Each figure binds one estimate:
+vertical layers measure up to 30% below the bank's. On the final run of each level:
 
-- Wire capacitance binds the layer table. On the final run, each layer's capacitance per micron
-  must be within 5% of the extracted capacitance of that layer's routed wires over their length,
-  for every layer that carries at least 1% of the level's wire.
-- Delay binds the global-route estimate. For 95% of the nets longer than 50 um, the stage delay
-  (driving cell and wire, at SS) with global-route parasitics must be within 10% of the delay
-  with extracted parasitics.
-
-The same delay share is reported for the placement estimate, which uses the average signal and
-clock wire, beside the binding one. The clock-tree estimate is not measured on its own, and the
-clock nets among the long nets count in both shares.
+- Each layer's capacitance per micron must be within 5% of the extracted capacitance of that
+  layer's routed wires over their length, on every layer that carries routed wire of the level.
+- For 95% of the nets longer than 50 um, the stage delay (driving cell and wire, at SS) with each
+  estimate must be within 10% of the delay with extracted parasitics. This holds for the
+  placement estimate (signal nets, with the signal wire's RC), the clock-tree estimate (the
+  tree's nets, with the clock wire's RC, as the clock stage sees them) and the global-route
+  estimate (every net, with the layer RC along the global route).
 
 Verification
 ------------
@@ -960,13 +957,17 @@ any access that has no answer 4,496 cycles after it was offered.
      - Every register, partial strobes (among them every byte enable of bank 5's formats),
        unmapped addresses, row writes and reads, and a write and read of one address offered
        together.
-   * - errors, conflicts
+   * - errors, conflicts, last_bank
      - Each error cause alone and together, STATUS, and ERROR_COUNT with saturation and a write
        meeting an increment. Then bank claims settled bank by bank, and results rejected in
        stage 2 that leave their banks to higher ones, each also checked against a packet worked
-       out by hand.
-   * - core_reset
+       out by hand. Then the last bank's slice alone, beside each other bank and sharing one
+       slot with each in turn.
+   * - core_reset, core_reset_ready
      - Core reset alone in mid-traffic, then a lookup and an access in the first cycle after it.
+       Then a read and a write offered in each of the cfg_clk cycles before a core reset, with
+       the reset on either cfg_clk phase. No READY may rise once the reset can be seen, and the
+       access still offered is taken after the reset and acts as usual.
    * - cfg_reset
      - Configuration reset alone in mid-traffic, then an access in the first cycle after it.
    * - r1

@@ -7,10 +7,6 @@ set long_net_um 50.0
 set delay_tolerance_pct 10.0
 set delay_share_pct 95.0
 
-# Layers that carry less than this share of the routed length are reported but not judged,
-# since a few microns of wire give no stable figure.
-set layer_share_floor_pct 1.0
-
 proc env_or {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
@@ -52,11 +48,12 @@ proc median {values} {
 }
 
 # Share of nets whose estimated delay is within the tolerance of the extracted one, the
-# lowest, median and highest difference (%), and the nets furthest off
-proc delay_agreement {estimate extracted} {
+# lowest, median and highest difference (%), and the nets furthest off, over the nets named
+proc delay_agreement {estimate extracted names} {
   set within 0
   set differences {}
-  dict for {name delay} $extracted {
+  foreach name $names {
+    set delay [dict get $extracted $name]
     set difference [expr {$delay > 0 ? 100.0 * ([dict get $estimate $name] - $delay) / $delay : 0.0}]
     if {abs($difference) <= $::delay_tolerance_pct} {
       incr within
@@ -148,7 +145,8 @@ if {[catch {
   }
   set long_nets {}
   set long_ids [dict create]
-  set long_clock 0
+  set clock_names {}
+  set signal_names {}
   set port_driven 0
   foreach net [get_nets *] {
     set db_net [sta::sta_to_db_net $net]
@@ -186,7 +184,9 @@ if {[catch {
     lappend long_nets [get_full_name $net] [lindex $drivers 0] $loads
     dict set long_ids [$db_net getId] [get_full_name $net]
     if {[$db_net getSigType] eq "CLOCK"} {
-      incr long_clock
+      lappend clock_names [get_full_name $net]
+    } else {
+      lappend signal_names [get_full_name $net]
     }
   }
   if {$routed == 0} {
@@ -195,12 +195,18 @@ if {[catch {
   if {$spef_nets < $routed} {
     error "$spef_file has $spef_nets nets, and $odb_file has $routed routed nets"
   }
-  if {[llength $long_nets] == 0} {
-    error "$odb_file has no net longer than $long_net_um um"
+  if {[llength $signal_names] == 0} {
+    error "$odb_file has no signal net longer than $long_net_um um"
+  }
+  if {[llength $clock_names] == 0} {
+    error "$odb_file has no clock net longer than $long_net_um um"
   }
   set total_length [tcl::mathop::+ {*}[dict values $detailed_length]]
 
   # Net delays with each estimate, then with the extracted parasitics
+  # The placement call is the estimate of both the placement and the clock stage: signal nets
+  # take the signal wire's RC and the tree's nets the clock wire's. The placement estimate is
+  # judged on the long signal nets and the clock-tree estimate on the long clock nets.
   estimate_parasitics -placement
   set placement_delays [stage_delays $long_nets]
   estimate_parasitics -global_routing
@@ -307,22 +313,20 @@ if {[catch {
     }
     set extracted [expr {[dict get $extracted_cap $layer] / $length}]
     set difference [expr {100.0 * ($estimate - $extracted) / $extracted}]
-    set judged [expr {$share >= $layer_share_floor_pct}]
-    if {$judged} {
-      if {abs($difference) > abs($worst_layer_error)} {
-        set worst_layer_error $difference
-      }
-      if {abs($difference) > $cap_tolerance_pct} {
-        lappend layer_failures $layer
-      }
+    if {abs($difference) > abs($worst_layer_error)} {
+      set worst_layer_error $difference
     }
-    lappend layer_lines [format "  %-4s %6.1f%% %9.1f %9.4f %9.4f %+7.1f%% %12.1f %12.1f%s" $layer $share \
-      $length $estimate $extracted $difference $global_total [dict get $extracted_cap $layer] \
-      [expr {$judged ? "" : "  not judged"}]]
+    if {abs($difference) > $cap_tolerance_pct} {
+      lappend layer_failures $layer
+    }
+    lappend layer_lines [format "  %-4s %6.1f%% %9.1f %9.4f %9.4f %+7.1f%% %12.1f %12.1f" $layer $share \
+      $length $estimate $extracted $difference $global_total [dict get $extracted_cap $layer]]
     puts [format "FIGURE cap_error_%s_pct %.2f" $layer $difference]
   }
-  lassign [delay_agreement $global_delays $extracted_delays] global_share global_low global_median global_high global_worst
-  lassign [delay_agreement $placement_delays $extracted_delays] placement_share placement_low placement_median placement_high placement_worst
+  set all_names [concat $signal_names $clock_names]
+  lassign [delay_agreement $global_delays $extracted_delays $all_names] global_share global_low global_median global_high global_worst
+  lassign [delay_agreement $placement_delays $extracted_delays $signal_names] placement_share placement_low placement_median placement_high placement_worst
+  lassign [delay_agreement $placement_delays $extracted_delays $clock_names] tree_share tree_low tree_median tree_high tree_worst
   # What sets the nets off with the global-route estimate (high or low) apart from those within: the ratio of
   # estimated to extracted wire capacitance, cell delay and wire delay (medians), the share of
   # their wire over a macro, and how many have under a tenth of their extracted wire delay in
@@ -384,8 +388,8 @@ if {[catch {
     lappend breakdown_lines [format "  %-7s %6s %9s %9s %9s %11s %10s" $group {*}$figures]
   }
 
-  # The delay share binds the global-route estimate; the placement one is reported beside it.
-  set pass [expr {[llength $layer_failures] == 0 && $global_share >= $delay_share_pct}]
+  set pass [expr {[llength $layer_failures] == 0 && $global_share >= $delay_share_pct \
+    && $placement_share >= $delay_share_pct && $tree_share >= $delay_share_pct}]
 
   # Report
   file mkdir [file dirname $report]
@@ -400,16 +404,17 @@ if {[catch {
   foreach line $layer_lines {
     puts $out $line
   }
-  puts $out [format "  Layers with under %.0f%% of the length are not judged. Limit +/-%.0f%%." \
-    $layer_share_floor_pct $cap_tolerance_pct]
+  puts $out [format "  Every layer with routed wire is judged. Limit +/-%.0f%%." $cap_tolerance_pct]
   puts $out ""
-  puts $out [format "Stage delay of the %d nets over %.0f um (%d of them clock nets), driving cell and wire" \
-    [expr {[llength $long_nets] / 3}] $long_net_um $long_clock]
-  puts $out [format "  %-14s %9s %9s %9s %9s" estimate "within" lowest median highest]
-  puts $out [format "  %-14s %8.1f%% %+8.1f%% %+8.1f%% %+8.1f%%" "global route" $global_share $global_low \
+  puts $out [format "Stage delay of the %d nets over %.0f um (%d signal, %d clock), driving cell and wire" \
+    [expr {[llength $long_nets] / 3}] $long_net_um [llength $signal_names] [llength $clock_names]]
+  puts $out [format "  %-14s %-8s %9s %9s %9s %9s" estimate nets "within" lowest median highest]
+  puts $out [format "  %-14s %-8s %8.1f%% %+8.1f%% %+8.1f%% %+8.1f%%" "global route" all $global_share $global_low \
     $global_median $global_high]
-  puts $out [format "  %-14s %8.1f%% %+8.1f%% %+8.1f%% %+8.1f%%" placement $placement_share $placement_low \
+  puts $out [format "  %-14s %-8s %8.1f%% %+8.1f%% %+8.1f%% %+8.1f%%" placement signal $placement_share $placement_low \
     $placement_median $placement_high]
+  puts $out [format "  %-14s %-8s %8.1f%% %+8.1f%% %+8.1f%% %+8.1f%%" "clock tree" clock $tree_share $tree_low \
+    $tree_median $tree_high]
   puts $out [format "  Within is the share of nets within %.0f%%, which must be at least %.0f%%. %d long nets driven from a port are left out." \
     $delay_tolerance_pct $delay_share_pct $port_driven]
   puts $out ""
@@ -421,7 +426,7 @@ if {[catch {
   foreach line $breakdown_lines {
     puts $out $line
   }
-  foreach {name worst} [list "global route" $global_worst placement $placement_worst] {
+  foreach {name worst} [list "global route" $global_worst placement $placement_worst "clock tree" $tree_worst] {
     puts $out "  Furthest off with the $name estimate:"
     foreach item $worst {
       puts $out [format "    %+8.1f%%  %s" [lindex $item 1] [lindex $item 2]]
@@ -435,6 +440,7 @@ if {[catch {
   puts [format "FIGURE long_nets %d" [expr {[llength $long_nets] / 3}]]
   puts [format "FIGURE delay_within_10pct_global_route_pct %.2f" $global_share]
   puts [format "FIGURE delay_within_10pct_placement_pct %.2f" $placement_share]
+  puts [format "FIGURE delay_within_10pct_clock_tree_pct %.2f" $tree_share]
   puts "correlation: report in $report"
 } message]} {
   puts "correlation: FAIL, cannot run: $message"
@@ -446,9 +452,11 @@ if {!$pass} {
   if {[llength $layer_failures] > 0} {
     lappend missed "capacitance off by more than $cap_tolerance_pct% on [join $layer_failures {, }]"
   }
-  if {$global_share < $delay_share_pct} {
-    lappend missed [format "%.1f%% of long nets within %.0f%% with the global-route estimate" \
-      $global_share $delay_tolerance_pct]
+  foreach {name share} [list "global-route" $global_share placement $placement_share "clock-tree" $tree_share] {
+    if {$share < $delay_share_pct} {
+      lappend missed [format "%.1f%% of long nets within %.0f%% with the %s estimate" \
+        $share $delay_tolerance_pct $name]
+    }
   }
   puts "correlation: FAIL, [join $missed {; }]"
   exit 1
