@@ -154,10 +154,11 @@ ci-early: ci-place synth-yreka_adf abstract-place-adf_bank
 	  --early build/yreka_adf/1_synth.v --out build/ci/yreka_adf.early
 	LEVEL=adf_bank CHECK_ODB=build/adf_bank/4_global.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Project checks in CI: the four-state reset simulation, and the bank's chains, stitched on
-# the CI placement, traced and shifted
+# Project checks in CI: the four-state reset simulation, the testbench at 6 and 7 banks, and
+# the bank's chains, stitched on the CI placement, traced and shifted
 ci-checks: ci-place
 	scripts/reset_xcheck.sh
+	scripts/bank_count_sim.sh --work build/ci/bank_count_sim
 	scripts/scan_shift_chains.py --top adf_bank $(scan_clocks_adf_bank) build/adf_bank/4_global.v
 	scripts/scan_shift.py --top adf_bank $(scan_clocks_adf_bank) --jobs 2 \
 	  --work build/ci/scan_shift build/adf_bank/4_global.v
@@ -170,6 +171,10 @@ scan_blocks_yreka_adf = build/adf_bank/$(1).v
 .PHONY: reset-xcheck
 reset-xcheck:
 	scripts/reset_xcheck.sh
+
+.PHONY: bank-count-sim
+bank-count-sim:
+	scripts/bank_count_sim.sh --work build/bank_count_sim
 
 scan-chains-%: place-%
 	scripts/scan_shift_chains.py --top $* $(scan_clocks_$*) build/$*/4_place.v $(call scan_blocks_$*,4_place)

@@ -59,8 +59,8 @@
       "+test=workload",
       "+test=shapes",
       "+test=axi",
-      "+test=errors,conflicts",
-      "+test=core_reset",
+      "+test=errors,conflicts,last_bank",
+      "+test=core_reset,core_reset_ready",
       "+test=cfg_reset",
       "+test=r1",
       "+test=r2,row_timeout",

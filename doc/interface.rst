@@ -23,7 +23,9 @@ release uses 8. Numbers below that depend on it are given for 8.
 Top ports
 ---------
 
-Every input and output of ``yreka_adf`` is registered at the port.
+Every input and output of ``yreka_adf`` is registered at the port. Both resets also reach the
+AXI slave's READY flops directly, and ``cfg_rst_n`` its response valids too, so that none of them
+rises at the first edge of a reset.
 
 .. list-table::
    :header-rows: 1

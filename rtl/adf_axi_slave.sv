@@ -8,6 +8,7 @@ module adf_axi_slave (
   input  logic        cfg_rst_n,
   input  logic        rst_n,
   input  logic        core_rst_n,
+  input  logic        core_rst_pin_n,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
   input  logic [15:2] s_axi_awaddr,
@@ -55,6 +56,10 @@ module adf_axi_slave (
 
   assign run = cfg_rst_n & rst_n;
 
+  // The core reset's pin closes the slave to new accesses in the same way: its port register
+  // still holds 1 at the first edge of the reset, and the core logic is in reset from the
+  // edge after.
+
   // accept
   logic write_ready;
   logic read_ready;
@@ -66,7 +71,7 @@ module adf_axi_slave (
   logic accepted;
 
   assign idle = ~write_ready & ~read_ready & ~bridge_req & ~bvalid & ~rvalid;
-  assign open = idle & core_rst_n & ~bridge_busy;
+  assign open = idle & core_rst_n & core_rst_pin_n & ~bridge_busy;
   assign write_offered = awvalid_q & wvalid_q;
   assign accepted = write_ready | read_ready;
 

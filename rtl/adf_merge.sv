@@ -31,11 +31,12 @@ module adf_merge
   end
 
   // stage 8: OR of the slices and slot collisions
-  // Bank c sits in the north row and bank c + NUM_BANKS/2 below it in the south row, so each
-  // column ORs its two slices into the bus from the west and passes one bus east. The chain
-  // is kept through synthesis, which would otherwise rebuild it as one tree at the east end,
-  // and the spine would then carry every bank's slice there.
-  localparam int COLUMNS = NUM_BANKS / 2;
+  // Bank c sits in the north row and bank c + COLUMNS below it in the south row, so each
+  // column ORs its two slices into the bus from the west and passes one bus east. With an
+  // odd bank count the last column has no south bank and takes its north slice alone. The
+  // chain is kept through synthesis, which would otherwise rebuild it as one tree at the
+  // east end, and the spine would then carry every bank's slice there.
+  localparam int COLUMNS = (NUM_BANKS + 1) / 2;
 
   (* keep *) logic [COLUMNS:0][SLOTS*8-1:0] chain_data;
   (* keep *) logic [COLUMNS:0][SLOTS-1:0]   chain_valid;
@@ -46,14 +47,25 @@ module adf_merge
   assign chain_collision[0] = '0;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic [SLOTS*8-1:0] south_data;
+    logic [SLOTS-1:0]   south_valid;
+
+    if (c + COLUMNS < NUM_BANKS) begin : g_south
+      assign south_data = xb_data[SLOTS*8*(c+COLUMNS) +: SLOTS*8];
+      assign south_valid = xb_byte_valid[SLOTS*(c+COLUMNS) +: SLOTS];
+    end else begin : g_no_south
+      assign south_data = '0;
+      assign south_valid = '0;
+    end
+
     adf_merge_column u_column (
       .west_data      (chain_data[c]),
       .west_valid     (chain_valid[c]),
       .west_collision (chain_collision[c]),
       .north_data     (xb_data[SLOTS*8*c +: SLOTS*8]),
       .north_valid    (xb_byte_valid[SLOTS*c +: SLOTS]),
-      .south_data     (xb_data[SLOTS*8*(c+COLUMNS) +: SLOTS*8]),
-      .south_valid    (xb_byte_valid[SLOTS*(c+COLUMNS) +: SLOTS]),
+      .south_data     (south_data),
+      .south_valid    (south_valid),
       .east_data      (chain_data[c+1]),
       .east_valid     (chain_valid[c+1]),
       .east_collision (chain_collision[c+1])

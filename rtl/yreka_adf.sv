@@ -130,6 +130,7 @@ module yreka_adf
     .cfg_rst_n     (cfg_rst_n),
     .rst_n         (cfg_rst_n_q),
     .core_rst_n    (core_rst_n_q),
+    .core_rst_pin_n(core_rst_n),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr[15:2]),

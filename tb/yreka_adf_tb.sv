@@ -617,7 +617,10 @@ module yreka_adf_tb;
     access.resp = resp;
     access.rdata = data;
     accesses_seen = accesses_seen + 1;
-    if (access.core_reset_hit) begin
+    // A response at the first cfg_clk edge after the core reset is presented was decided
+    // before the core saw the reset, so it may still be the ordinary one.
+    if (access.core_reset_hit
+        && !(cycle <= core_reset_start + 1 && resp === access.expected_resp)) begin
       if (resp !== RESP_SLVERR) begin
         fail($sformatf("access to %h cut by a core reset answers %b, expected SLVERR", access.addr,
                        resp));
@@ -1234,10 +1237,10 @@ module yreka_adf_tb;
       end
     end
 
-    // every result hits every cycle
+    // Every result hits every cycle, except those of banks 6 and 7 when there are fewer banks.
     generator_valid_percent = 100;
     for (int j = 0; j < RESULTS; j++) begin
-      generator_hit_percent[j] = 100;
+      generator_hit_percent[j] = j < 2 || 4 + j < NUM_BANKS ? 100 : 0;
       generator_error_percent[j] = 0;
       generator_table[j] = j;
     end
@@ -1298,7 +1301,8 @@ module yreka_adf_tb;
              real'(measured_sets) / real'(measure_to - measure_from));
     $display("FIGURE bits_read_per_cycle %0.1f",
              128.0 * real'(measured_rows) / real'(measure_to - measure_from));
-    if (measured_sets != measure_to - measure_from || measured_rows != 8 * measured_sets) begin
+    if (measured_sets != measure_to - measure_from
+        || measured_rows != NUM_BANKS * measured_sets) begin
       fail($sformatf("workload window of %0d cycles gave %0d sets and %0d rows",
                      measure_to - measure_from, measured_sets, measured_rows));
     end
@@ -1469,6 +1473,18 @@ module yreka_adf_tb;
       cfg_read(format_addr(bank, (bank + 1) % 4, 0));
       cfg_write(stage_addr(bank, bank % 4), random_word(), 4'b1100);
       cfg_read(stage_addr(bank, bank % 4));
+    end
+
+    // every STAGE bit of every bank read back at 1 and at 0
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int w = 0; w < 4; w++) begin
+        logic [31:0] value;
+        value = random_word();
+        cfg_write(stage_addr(bank, w), value);
+        cfg_read(stage_addr(bank, w));
+        cfg_write(stage_addr(bank, w), ~value);
+        cfg_read(stage_addr(bank, w));
+      end
     end
 
     // rows in every SRAM position
@@ -1831,6 +1847,17 @@ module yreka_adf_tb;
     push_lookup(set);
   endfunction
 
+  // owners of banks 0 to 3, with the other banks unread
+  typedef int bank_owner_t [NUM_BANKS];
+
+  function automatic bank_owner_t first_owners(int first [4]);
+    bank_owner_t owner;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      owner[bank] = bank < 4 ? first[bank] : -1;
+    end
+    return owner;
+  endfunction
+
   // Bank claims settled bank by bank, and results rejected in stage 2, which claim nothing
   task automatic run_conflicts();
     // one row in bank 3, four rows in banks 0-3, one row in bank 1, two rows in banks 2-3
@@ -1862,32 +1889,32 @@ module yreka_adf_tb;
       lookup_t    set;
       int         owner [NUM_BANKS];
       logic [3:0] causes;
-      owner = '{-1, -1, -1, -1, -1, -1, -1, -1};
+      owner = first_owners('{-1, -1, -1, -1});
       causes = '0;
       case (c)
         0: begin
           set = add_hit(add_hit(single(0, 0, 1), 1, 1, 0), 2, 2, 0);
-          owner = '{1, 1, 1, 0, -1, -1, -1, -1};
+          owner = first_owners('{1, 1, 1, 0});
           causes = 4'b0100;
         end
         1: begin
           set = add_hit(add_hit(single(0, 1, 0), 1, 0, 1), 2, 2, 0);
-          owner = '{0, 0, 0, 0, -1, -1, -1, -1};
+          owner = first_owners('{0, 0, 0, 0});
           causes = 4'b0100;
         end
         2: begin
           set = add_hit(add_hit(single(3, 1, 1), 2, 0, 0), 1, 2, 1);
-          owner = '{3, 1, 3, 2, -1, -1, -1, -1};
+          owner = first_owners('{3, 1, 3, 2});
           causes = 4'b0100;
         end
         3: begin
           set = add_hit(add_hit(single(0, 3, 'h2D1), 1, 1, 0), 2, 0, 1);
-          owner = '{1, 1, 0, 0, -1, -1, -1, -1};
+          owner = first_owners('{1, 1, 0, 0});
           causes = 4'b0100;
         end
         4: begin
           set = add_hit(add_hit(add_hit(single(3, 3, 'h2D0), 2, 1, 1), 1, 2, 1), 0, 0, 0);
-          owner = '{2, 1, 2, 0, -1, -1, -1, -1};
+          owner = first_owners('{2, 1, 2, 0});
           causes = 4'b0100;
         end
         5: begin
@@ -1902,17 +1929,17 @@ module yreka_adf_tb;
         end
         7: begin
           set = add_hit(add_hit(single(0, 7, 0), 1, 1, 1), 3, 0, 0);
-          owner = '{1, 1, 1, 1, -1, -1, -1, -1};
+          owner = first_owners('{1, 1, 1, 1});
           causes = 4'b0101;
         end
         8: begin
           set = add_hit(add_hit(single(0, 1, 2), 1, 0, 0), 2, 2, 1);
-          owner = '{-1, 2, -1, 1, -1, -1, -1, -1};
+          owner = first_owners('{-1, 2, -1, 1});
           causes = 4'b0010;
         end
         9: begin
           set = add_hit(add_hit(single(0, 4, 'h2D0), 1, 3, 'h2D1), 2, 1, 0);
-          owner = '{2, 2, 1, 1, -1, -1, -1, -1};
+          owner = first_owners('{2, 2, 1, 1});
           causes = 4'b0110;
         end
         default: begin
@@ -2033,6 +2060,241 @@ module yreka_adf_tb;
     check_registers();
   endtask
 
+  // Each case offers an access in one of the cfg_clk cycles before a core reset and holds it until
+  // its handshake. READY may rise at the cfg_clk edge that begins the reset's first cycle, since
+  // the port register has not seen the reset then, but at no later edge until the reset ends.
+  localparam int READY_CASE_RESET_CYCLES = 16;
+
+  function automatic void check_ready_in_reset(int reset_start, int reset_end, string what);
+    if (cfg_clk && cycle > reset_start && cycle <= reset_end
+        && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+      fail($sformatf("%s: READY high in the cfg_clk cycle that starts %0d cycles after the reset",
+                     what, cycle - reset_start));
+    end
+  endfunction
+
+  task automatic core_reset_ready_case(logic cfg_phase, logic write, int lead);
+    axi_access   access;
+    logic [31:0] old_word;
+    logic [31:0] value;
+    int          cfg_parity;
+    int          reset_start;
+    int          reset_end;
+    int          offer;
+    int          ready_cycle;
+    string       what;
+
+    if (write) begin
+      what = $sformatf("write offered %0d cycles before a core reset at phase %0d", lead,
+                       cfg_phase);
+    end else begin
+      what = $sformatf("read offered %0d cycles before a core reset at phase %0d", lead,
+                       cfg_phase);
+    end
+
+    // A write taken before a reset leaves STAGE undefined, so each case writes it first.
+    old_word = random_word() | 32'h1;
+    cfg_write(overhead_addr(0), old_word);
+    cfg_write(stage_addr(0, 0), random_word());
+    settle();
+    wait_cycles(2);
+
+    // Phase 0 presents the reset in the cycle before a cfg_clk edge, phase 1 in the cycle that
+    // starts at one. The offer always starts at a cfg_clk edge.
+    cfg_parity = cfg_clk ? cycle % 2 : (cycle + 1) % 2;
+    reset_start = cycle + 16;
+    if ((reset_start % 2 == cfg_parity) != cfg_phase) begin
+      reset_start = reset_start + 1;
+    end
+    reset_end = reset_start + READY_CASE_RESET_CYCLES;
+    offer = reset_start - lead;
+
+    value = random_word();
+    access = write ? new_write(stage_addr(0, 0), value) : new_read(overhead_addr(0));
+    access.check = 1'b0;
+    while (cycle < reset_start - 1) begin
+      if (cycle == offer - 1) begin
+        axi_queue.push_back(access);
+      end
+      tick();
+    end
+    if (offer == reset_start) begin
+      axi_queue.push_back(access);
+    end
+
+    // the reset
+    core_reset_want = 1'b1;
+    while (cycle < reset_end - 1) begin
+      tick();
+      check_ready_in_reset(reset_start, reset_end, what);
+    end
+    core_reset_want = 1'b0;
+    tick();
+    check_ready_in_reset(reset_start, reset_end, what);
+    if (core_reset_start != reset_start || core_reset_end != reset_end
+        || access.start_cycle != offer) begin
+      fail($sformatf("%s: reset in cycles %0d to %0d and offer in %0d, planned %0d to %0d and %0d",
+                     what, core_reset_start, core_reset_end, access.start_cycle, reset_start,
+                     reset_end, offer));
+    end
+    axi_wait(access);
+
+    // outcome
+    ready_cycle = access.accept_cycle - 2;
+    if (ready_cycle <= reset_start) begin
+      if (access.resp !== RESP_SLVERR
+          && (access.resp !== RESP_OKAY || access.response_cycle > reset_start + 1)) begin
+        fail($sformatf("%s: taken before the reset, answered %b in cycle %0d", what, access.resp,
+                       access.response_cycle - reset_start));
+      end
+      if (ready_cycle < reset_start && access.resp === RESP_OKAY && !write
+          && access.rdata !== old_word) begin
+        fail($sformatf("%s: taken before the reset, read %h, expected %h", what, access.rdata,
+                       old_word));
+      end
+    end else begin
+      if (access.resp !== RESP_OKAY) begin
+        fail($sformatf("%s: taken after the reset, answered %b", what, access.resp));
+      end
+      if (!write && access.rdata !== access.expected_data) begin
+        fail($sformatf("%s: taken after the reset, read %h, expected %h", what, access.rdata,
+                       access.expected_data));
+      end
+      if (write) begin
+        cfg_read(stage_addr(0, 0));
+      end
+    end
+
+    // lookups on the cleared table
+    traffic_mode = TRAFFIC_GENERATED;
+    wait_cycles(2);
+    traffic_mode = TRAFFIC_IDLE;
+    wait_cycles(LATENCY + 3);
+  endtask
+
+  task automatic run_core_reset_ready();
+    generator_valid_percent = 100;
+    generator_hit_percent[0] = 100;
+    generator_table[0] = 0;
+    generator_ptr_base[0] = 0;
+    generator_ptr_span[0] = 1;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int step = 0; step < 5; step++) begin
+          core_reset_ready_case(1'(phase), 1'(write), 2 * step + 1 - phase);
+        end
+      end
+    end
+    cfg_write(stage_addr(0, 0), random_word());
+  endtask
+
+  // The last bank's slice on the operand bus: alone, beside each other bank, sharing one slot
+  // with each other bank in turn, and in a two-row entry that wraps to bank 0. Each packet is
+  // worked out here from the rows and formats written, and must agree with the model.
+  function automatic packet_t with_slice(packet_t packet, logic [127:0] value,
+                                         logic [319:0] format);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (format[5*s + 4]) begin
+        packet.causes[CAUSE_COLLISION] = packet.causes[CAUSE_COLLISION] | packet.byte_valid[s];
+        packet.byte_valid[s] = 1'b1;
+        packet.data[8*s +: 8] = packet.data[8*s +: 8] | value[8*int'(format[5*s +: 4]) +: 8];
+      end
+    end
+    packet.rows_read = packet.rows_read + 4'd1;
+    packet.error = |packet.causes;
+    return packet;
+  endfunction
+
+  function automatic void last_bank_case(lookup_t set, packet_t by_hand);
+    packet_t modelled;
+    modelled = model.lookup(set);
+    if (modelled.causes !== by_hand.causes || modelled.rows_read !== by_hand.rows_read
+        || modelled.byte_valid !== by_hand.byte_valid || modelled.data !== by_hand.data) begin
+      fail($sformatf("hits %b on tables %h: the model gives %b and %0d rows, by hand %b and %0d",
+                     set.hit, set.table_id, modelled.causes, modelled.rows_read, by_hand.causes,
+                     by_hand.rows_read));
+    end
+    push_lookup(set);
+  endfunction
+
+  task automatic run_last_bank();
+    int           last;
+    logic [127:0] last_row;
+    logic [127:0] rows [NUM_BANKS];
+    logic [319:0] last_format;
+    logic [319:0] alone_format [NUM_BANKS];
+    logic [319:0] shared_format [NUM_BANKS];
+    logic [319:0] wrap_format [2];
+    packet_t      only_last;
+    packet_t      by_hand;
+
+    last = NUM_BANKS - 1;
+
+    // row 5 of the last bank, aligned bytes 0 to 8 in slots 54 to 62
+    last_row = random_row();
+    write_row(last, 5, last_row);
+    last_format = '0;
+    for (int i = 0; i < 9; i++) begin
+      last_format[5*(54 + i) +: 5] = {1'b1, 4'(i)};
+    end
+    write_format(last, 0, last_format);
+    write_table(0, overhead_word(1'b1, 1'b0, 2'd0, 3'd0, 2'd0, 3'(last), 10'd5, 10'd5));
+
+    // Bank b drives slots 4b to 4b + 3, and with format 1 also slot 54 + b.
+    for (int b = 0; b < last; b++) begin
+      rows[b] = random_row();
+      write_row(b, 5, rows[b]);
+      alone_format[b] = '0;
+      for (int i = 0; i < 4; i++) begin
+        alone_format[b][5*(4*b + i) +: 5] = {1'b1, 4'((3 * i + b) % 16)};
+      end
+      shared_format[b] = alone_format[b];
+      shared_format[b][5*(54 + b) +: 5] = {1'b1, 4'(15 - b)};
+      write_format(b, 2, alone_format[b]);
+      write_format(b, 1, shared_format[b]);
+      write_table(1 + b, overhead_word(1'b1, 1'b0, 2'd0, 3'd0, 2'd2, 3'(b), 10'd5, 10'd5));
+      write_table(8 + b, overhead_word(1'b1, 1'b0, 2'd0, 3'd0, 2'd1, 3'(b), 10'd5, 10'd5));
+    end
+
+    // two rows from the last bank on, meeting bank 0 in slot 36
+    wrap_format[0] = '0;
+    wrap_format[1] = '0;
+    for (int i = 0; i < 8; i++) begin
+      wrap_format[0][5*(32 + i) +: 5] = {1'b1, 4'(15 - i)};
+    end
+    wrap_format[1][5*36 +: 5] = {1'b1, 4'd9};
+    wrap_format[1][5*40 +: 5] = {1'b1, 4'd2};
+    write_format(last, 3, wrap_format[0]);
+    write_format(0, 3, wrap_format[1]);
+    write_table(15, overhead_word(1'b1, 1'b0, 2'd1, 3'd0, 2'd3, 3'(last), 10'd5, 10'd5));
+    settle();
+
+    // lookups
+    only_last = '0;
+    only_last.valid = 1'b1;
+    only_last = with_slice(only_last, last_row, last_format);
+    for (int i = 0; i < 9; i++) begin
+      if (!only_last.byte_valid[54 + i]
+          || only_last.data[8*(54 + i) +: 8] !== last_row[8*i +: 8]) begin
+        fail($sformatf("slot %0d is not row byte %0d", 54 + i, i));
+      end
+    end
+    last_bank_case(single(0, 0, 0), only_last);
+    for (int b = 0; b < last; b++) begin
+      last_bank_case(add_hit(single(b % RESULTS, 0, 0), (b + 1) % RESULTS, 1 + b, 0),
+                     with_slice(only_last, rows[b], alone_format[b]));
+      last_bank_case(add_hit(single((b + 2) % RESULTS, 8 + b, 0), (b + 3) % RESULTS, 0, 0),
+                     with_slice(only_last, rows[b], shared_format[b]));
+    end
+    by_hand = '0;
+    by_hand.valid = 1'b1;
+    by_hand = with_slice(by_hand, last_row, wrap_format[0]);
+    by_hand = with_slice(by_hand, rows[0], wrap_format[1]);
+    last_bank_case(single(3, 15, 0), by_hand);
+    drain();
+    check_registers();
+  endtask
+
   task automatic run_cfg_reset();
     axi_access access;
     axi_access follow;
@@ -2090,8 +2352,8 @@ module yreka_adf_tb;
       end
       cfg_write(row_cmd_addr(bank), row_cmd_word(1'b0, WORKLOAD_ROW[workload_format_number(bank)]));
     end
-    for (int bank = 4; bank < NUM_BANKS; bank++) begin
-      write_row(bank, 'h3F0, random_row());
+    for (int k = 0; k < 4; k++) begin
+      write_row((4 + k) % NUM_BANKS, 'h3F0, random_row());
     end
     for (int f = 0; f < FORMATS; f++) begin
       write_table(8 + f, overhead_word(1'b1, 1'b0, 2'd2, 3'd0, 2'(f), 3'd0, WORKLOAD_ROW[0],
@@ -2264,7 +2526,7 @@ module yreka_adf_tb;
   // Banks 0, 5 and 6 are taken to their limit in run row_timeout.
   task automatic run_r3();
     int bank [5];
-    bank = '{2, 1, 3, 4, 7};
+    bank = '{2, 1, 3, 4, NUM_BANKS - 1};
     setup_workload(1, 1'b1);
     for (int i = 0; i < 5; i++) begin
       row_write_timeout(bank[i]);
@@ -2332,7 +2594,7 @@ module yreka_adf_tb;
   task automatic run_row_timeout();
     int bank [3];
     int shift [3];
-    bank = '{0, 6, 5};
+    bank = '{0, NUM_BANKS - 2, 5};
     shift = '{-1, 0, 1};
     setup_workload(1, 1'b1);
     for (int i = 0; i < 3; i++) begin
@@ -2634,6 +2896,8 @@ module yreka_adf_tb;
       "errors": run_errors();
       "conflicts": run_conflicts();
       "core_reset": run_core_reset();
+      "core_reset_ready": run_core_reset_ready();
+      "last_bank": run_last_bank();
       "cfg_reset": run_cfg_reset();
       "r1": run_r1();
       "r2": run_r2();

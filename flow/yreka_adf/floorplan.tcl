@@ -14,10 +14,11 @@ foreach inst [$block getInsts] {
   }
 }
 set bank_count [dict size $banks]
-if {$bank_count < 6 || $bank_count > 8 || $bank_count % 2 != 0} {
+if {$bank_count < 6 || $bank_count > 8} {
   error "floorplan: found $bank_count banks"
 }
-set per_row [expr {$bank_count / 2}]
+# With an odd count the north row has one bank more than the south row.
+set per_row [expr {($bank_count + 1) / 2}]
 set bank_master [[ord::get_db] findMaster adf_bank]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
@@ -54,10 +55,10 @@ puts [format "floorplan: die %.3f x %.3f um, spine %.2f to %.2f um" $die_width $
   $spine_bottom $spine_top]
 
 # Banks
-# Banks 0 to 3 run west to east in the north row, upright, and banks 4 to 7 in the south
-# row, mirrored about x, so that every bank's pin edge faces the spine.
+# Banks 0 to per_row - 1 (0 to 3 of 8) run west to east in the north row, upright, and the
+# rest in the south row, mirrored about x, so that every bank's pin edge faces the spine.
 dict for {index name} $banks {
-  set column [expr {$index % $per_row}]
+  set column [expr {$index < $per_row ? $index : $index - $per_row}]
   set x [expr {$bank_x0 + $column * $bank_step}]
   if {$index < $per_row} {
     place_macro -macro_name $name -location [list $x $north_y] -orientation R0
