@@ -1029,6 +1029,8 @@ The sign-off command does not check everything, and the project's own scripts co
      - A pattern shifts through every chain of the final netlists in shift mode.
    * - Four-state reset simulation
      - No control output is X after reset, in Icarus from an all-X start.
+   * - Bank counts
+     - Every bench run passes with ``NUM_BANKS`` set to 6 and to 7.
    * - Flat timing
      - The top with each bank's final netlist and parasitics, across the level boundary.
    * - SLVT share

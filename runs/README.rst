@@ -396,6 +396,24 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
      - 0
      - 0 router markers (5 passes: 8,872, 810, 525, 14, 0; 81.6 min on 10 threads); ECO route of 142 nets ended at 681 router markers in 118.5 min, none found by sign-off's routing and drc checks
      - 8.8%, 35,134 cells after the ECO
+   * - bank, RTL of 783516f, from an empty build folder (`fifth-build`_)
+     - adf_bank
+     - signed off (whole run in the checkout, lock compared); every figure equal to the fourth build's
+     - +79.6 after the ECO (+69.2 routed, +2.0 at global route, +72.6 after the tree, +70.7 placed)
+     - 0
+     - +10.2 at FF after the ECO (-65.8 routed, -109.5 at global route)
+     - 0
+     - 0 router markers (8 passes, 45.7 min for the stage on 8 threads); ECO as on the fourth build (603 in-session router markers; sign-off's routing check passes)
+     - 58.0%, 19,497 cells
+   * - top on that bank, RTL of 783516f (`fifth-build`_)
+     - yreka_adf
+     - detailed route; ECO stopped unfinished
+     - +9.9 routed (+18.4 at global route, +21.5 after the tree, +62.9 placed)
+     - 0
+     - +4.0 at FF routed (+3.8 at global route)
+     - 0
+     - 0 router markers (9 passes: 9,331, 946, 586, 45, 6, 5, 5, 1, 0; 159.8 min for the stage on 10 threads)
+     - 34,290 cells routed
 
 .. _top-route-calibration: top-route-calibration.rst
 .. _top-bank-pin-slew: top-bank-pin-slew.rst
@@ -418,3 +436,4 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
 .. _bank-gate-twins: bank-gate-twins.rst
 .. _third-build: third-build.rst
 .. _fourth-build: fourth-build.rst
+.. _fifth-build: fifth-build.rst
