@@ -1072,6 +1072,16 @@ Three mutants survive, and no test through the top's ports can catch them.
      - In every copy at once, the banks then swap in pairs for lookups and configuration alike,
        and the slices and answers are ORed at the top, so the swap can't be seen.
 
+Both row mutants rest on the interface's minimum reset length of 8 cycles of each reset's own
+clock. With a one-cycle ``core_rst_n`` pulse during a row write and a configuration reset, the
+bridge takes the same access again after its reset while the bank still holds the first copy, and
+then the mutants can differ. A proof run outside the repository (SymbiYosys, ``abc pdr``, the AXI
+slave, the bridge and all eight banks' configuration logic with free AXI inputs and resets of at
+least 8 cycles) held the mutated ``row_write`` and ``row_number`` equal to the real ones whenever
+a row command is pending. Scratch runs of the bench with each mutant, and with the bank number
+flipped in every bank, passed all 12 runs, and with the bank number flipped in bank 0 alone every
+run failed.
+
 The four that survived the previous draw are now caught: bank 0's row timer with bit 4 stuck at 1
 and bank 5's timeout that never fires (run row_timeout), SRAM 3's address bit 1 stuck at 0 (run
 r5) and the byte enable of format 2, word 9, byte 3 stuck at 1 (run axi).

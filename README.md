@@ -107,9 +107,10 @@ Open (`signoff/pending` lists each with its figure and cause):
   notes' figures of that run.
 - Mutant survivors (CI on 783516f): the top's draw leaves one in control logic
   (`rtl/adf_bank_config.sv` line 200, bank 6's `row_command` stuck at 1 in the logic of its row
-  number register), which no test at the top's ports is known to reach; the bank's draw leaves
-  `bank_number[0]` inverted and `row_command` inverted in the logic of `row_write`. The bench's
-  known weaknesses are listed in the specification's verification section.
+  number register); the bank's draw leaves `bank_number[0]` inverted and `row_command` inverted
+  in the logic of `row_write`. None of the three changes an output under legal inputs. For the two row
+  mutants that holds only while each reset lasts its minimum of 8 cycles (specification,
+  Surviving mutants, with the scratch proof and runs behind it). The bench's known weaknesses are listed in the specification's verification section.
 
 ## Using the repository
 
