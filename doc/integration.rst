@@ -167,14 +167,16 @@ levels add, so the specification shares the limit out.
    * - Bumps to the bank pins and top cells
      - 1.8%
      - 12.6 mV
-     - (final run)
+     - 1.762% (12.3 mV) VDD, 1.540% VSS
    * - Inside a bank
      - 0.7%
      - 4.9 mV
-     - (final run)
+     - 0.235% VDD, 0.248% VSS
 
 The chip's own drop before the bumps is not part of this budget. The block's power at TT on the
-sustained workload is (final run).
+sustained workload is 290.1 mW, 247.8 mW of it in the banks.
+The final-run figures in this document come from the sign-off runs of the fifth build
+(``runs/fifth-build.rst``).
 
 Clocks
 ------
@@ -207,7 +209,8 @@ Inside the block ``core_clk`` runs on a trunk along the spine, with taps at each
 at both port register groups, and ``cfg_clk`` has a small tree matched to it at the bridge. The
 clock pins' insertion delay at each corner is in the block's Liberty views
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk`` and ``cfg_clk``). At SS
-the ``core_clk`` insertion is (final run) and the ``cfg_clk`` insertion (final run).
+the ``core_clk`` insertion is 320 to 343 ps and the ``cfg_clk`` insertion 491 to 510 ps (rising
+edge, minimum and maximum clock tree path).
 
 Resets and sequencing
 ---------------------
@@ -300,7 +303,7 @@ Functional mode holds ``scan_en`` low by case analysis and shift mode holds it h
 files set the port delays against the mean register arrival through the sign-off installation's
 clock-arrival procedures, which they source by their installed path. A chip flow without them
 takes the budgets from this table. The block's slack at these budgets on its final run is
-(final run) for setup at SS and (final run) for hold at FF.
++20.1 ps for setup at SS and +9.8 ps for hold at FF.
 
 Scan
 ----
@@ -314,8 +317,10 @@ enter on the west edge and the outputs leave on the east edge. Every scan port i
 are ignored.
 
 The flops are SDFH, which have only an inverted output, so a chain inverts its data once for
-each flop. The chain lengths and the parity of each chain are (final run), from the scan chain
-check on the final netlist (``scripts/scan_shift_chains.py``).
+each flop. Chains 0 to 31 have 818 flops each and pass data
+true, chains 32, 33, 35 and 37 have 681 and invert, chains 34, 36 and 38 have 682 and pass data
+true, and chain 39 has 94 and passes data true. These come from the shift simulation of the final
+netlists (``scripts/scan_shift.py``).
 
 Hand-off views
 --------------

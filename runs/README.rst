@@ -407,13 +407,13 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
      - 58.0%, 19,497 cells
    * - top on that bank, RTL of 783516f (`fifth-build`_)
      - yreka_adf
-     - detailed route; ECO stopped unfinished
-     - +9.9 routed (+18.4 at global route, +21.5 after the tree, +62.9 placed)
+     - signed off (whole run in the checkout, lock compared; flat timing passes); ECO and sign-off in a second session
+     - +18.0 after the ECO, +20.1 at sign-off (+9.9 routed, +18.4 at global route, +21.5 after the tree, +62.9 placed)
      - 0
-     - +4.0 at FF routed (+3.8 at global route)
+     - +9.9 at FF after the ECO, +9.8 at sign-off (+4.0 routed, +3.8 at global route)
      - 0
-     - 0 router markers (9 passes: 9,331, 946, 586, 45, 6, 5, 5, 1, 0; 159.8 min for the stage on 10 threads)
-     - 34,290 cells routed
+     - 0 router markers (9 passes: 9,331, 946, 586, 45, 6, 5, 5, 1, 0; 159.8 min for the stage on 10 threads); ECO route of 81 nets clean after 5 passes (2,543, 748, 737, 7, 0; 112.4 min on 10 threads)
+     - 8.7%, 34,372 cells after the ECO
 
 .. _top-route-calibration: top-route-calibration.rst
 .. _top-bank-pin-slew: top-bank-pin-slew.rst

@@ -18,6 +18,18 @@ order:
   make scan-chains-yreka_adf
   make signoff-adf_bank SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4
 
+and in a second session, from the build folder that the first left:
+
+::
+
+  make image-yreka_adf THREADS=10                          top ECO, finish and picture
+  make bumps-yreka_adf
+  signoff run signoff/yreka_adf.toml -j 10 --record         top sign-off, beside the next three
+  make flat-timing THREADS=2; make scan-shift-yreka_adf
+  make slvt-yreka_adf THREADS=1; make correlation-yreka_adf THREADS=1
+  make views-adf_bank views-readback-adf_bank pin-map-adf_bank THREADS=3
+  make abstract-yreka_adf views-yreka_adf views-readback-yreka_adf pin-map-yreka_adf THREADS=3
+
 Bank
 ----
 
@@ -106,16 +118,17 @@ Top
 The top's placement moved with its netlist (the slave's one new input), and every later figure
 moved with it. The route's last four passes cleared 6 markers in 57 minutes, at about 14 minutes
 a pass over the whole die. The routed top is under the ECO's setup margin (10 ps) and hold guard
-(5 ps), so its ECO runs its full repair. That ECO was started from the routed database and was
-still running when the session had to land; it was stopped, and the top has no ECO or final
-database, no whole sign-off run, no flat timing and no shift simulation on this build.
+(5 ps), so its ECO runs its full repair. The first session's ECO was stopped unfinished at
+landing. The second session ran it again from the same routed database (below).
 
 The top's scan chains on its placement (``make scan-chains-yreka_adf``): PASS, 40 chains,
 31,040 flops, the longest 818.
 
-The project's checks on the top's route stage, since it has no final database
-(``LEVEL=yreka_adf tclsh scripts/stage_slack.tcl``, and ``scripts/correlation.tcl`` with
-``CORRELATION_ODB`` and ``CORRELATION_SPEF`` naming ``6_route.odb`` and its SPEF):
+The project's checks on the top's route stage, run in the first session before the top had a
+final database (``LEVEL=yreka_adf tclsh scripts/stage_slack.tcl``, and ``scripts/correlation.tcl``
+with ``CORRELATION_ODB`` and ``CORRELATION_SPEF`` naming ``6_route.odb`` and its SPEF). The
+stage-to-stage check reads the stage databases up to extraction, so its result stands for the
+final top too:
 
 ::
 
@@ -139,3 +152,84 @@ more than 10% low). The clock-tree estimate reads a median 13.8% high on the top
 nets. The furthest off are the trunk nets (core_clk_trunk_1_output +54.2%, core_clk_root_output
 +42.0%), which are routed at double spacing while the estimate gives every net of the tree the
 one clock wire RC. None of the three shares was changed in this build.
+
+The top's ECO, finish and sign-off (second session)
+---------------------------------------------------
+
+``make image-yreka_adf THREADS=10`` ran the top's ECO from its routed database, as in the first
+session:
+
+::
+
+  eco: at the start setup WNS 9.95 ps, hold WNS 3.98 ps (guard 5.0), 9 pins over a limit,
+       worst register clock slew 39.6 ps, 0 router markers
+  [INFO RSZ-0038] Inserted 36 buffers in 37 nets.
+  eco: 2 nets over 288 ps of slew given a buffer beside the driver
+  [INFO RSZ-0032] Inserted 44 hold buffers.
+  eco: 82 new, resized or moved cells, 81 nets routed again
+  [INFO DRT-0199]   Number of violations = 2543.    (then 748, 737, 7, 0)
+  eco: 0 markers after routing the changed nets (6741 s)
+  eco: after the first round setup WNS 17.99 ps, hold WNS 9.89 ps, 0 router markers
+
+The router's first pass over the whole die took 41 minutes on 10 threads, and the ECO stage
+118.6 minutes in all. Unlike the fourth build's top ECO it ended with no marker and no DRT-1231
+stop. Finish took 302 s. The top after the ECO has 34,372 cells, 5.1% of them SLVT, at 8.7%
+utilization.
+
+::
+
+  stage         figure                                   this build             fourth build
+  ECO           SS setup, FF hold                        +18.0, +9.9            +14.9, +6.0
+                router passes, markers at the end         5, 0                   8, 681
+                cells                                     34,372                 35,134
+
+Sign-off, ``make bumps-yreka_adf`` and then ``signoff run signoff/yreka_adf.toml -j 10 --record``
+in the checkout, lock compared:
+
+::
+
+  SIGNOFF PASS yreka_adf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  setup           SS +20.1, TT +125.5, FF +173.7 ps (func); hold SS +29.4, TT +17.3, FF +9.8 ps
+  electrical      worst slew 0.3103 ns at SS (g_bank[7].u_bank/cfg_addr[3], at most 0.32)
+  routing         6 of 6 (router violations 0); drc 0 on 317 of 1,581 windows; lvs 7 of 7
+  IR drop         VDD 1.762%, VSS 1.540% (at most 1.8)
+  clock slew      33.5 ps TT; port skew 24.8 ps SS (at most 45.45); clock skew 64.3 ps
+  power           290.06 mW (247.8 mW of it the banks)
+  levels          build/signoff/adf_bank/report.json says PASS (the bank's run above)
+  bench 16 of 16; gatesim 24 of 24; mutants 30 of 30 and 19 of 20; coverage 100/100
+
+The run took 112 minutes at -j 10 beside the project's checks below; routing (6,692 s) and IR
+(6,186 s) were the longest. ``runs/signoff.csv`` took the top's new figures (setup +20.1 ps,
+hold +9.8 ps, 290.06 mW, cell area 4,395.6 um2).
+
+The project's checks on the final top:
+
+::
+
+  flat-timing            PASS: setup +20.59 ps (func SS), hold +5.10 ps (func and shift FF),
+                         across the banks setup +20.59 and hold +5.10 ps, no pin over its slew
+                         limit; 6 sessions of about 7 minutes on 2 threads
+  scan-shift-yreka_adf   PASS: 40 chains, 31,040 flops on the final netlists of the top and its
+                         banks, 1,908 shift cycles
+  slvt-yreka_adf         PASS, 5.1% of the cells
+  correlation-yreka_adf  FAIL, below
+  views-yreka_adf        22 views (11 of the top, 11 of the bank) written and read back
+                         (views_gds PASS); the bank's own views of this build were
+                         written and read back as well (11 views, views_gds PASS)
+
+Stage-to-stage reads the stage databases up to extraction, which the ECO does not change, so the
+route stage's result above (8 endpoints, all from placement to the tree) is the final top's.
+
+Estimates against extraction on the final top (``make correlation-yreka_adf``):
+
+::
+
+  Stage delay of the 12046 nets over 50 um (11995 signal, 51 clock), driving cell and wire
+    estimate       nets        within    lowest    median   highest
+    global route   all          74.6%    -43.8%     -1.0%    +44.8%
+    placement      signal       69.2%    -37.8%     -0.2%    +45.6%
+    clock tree     clock        31.4%     -8.7%    +14.0%    +53.9%
+  Wire capacitance per layer: M2 -0.1%, M3 -0.3%, M4 +0.4%, M5 -0.5%, M6 -0.3%, M7 +2.7%
+
+The capacitance passes on every layer; the three delay shares miss 95% by as much as at the
+route stage, for the causes given there. The ECO touched 81 of about 40,000 nets.

@@ -17,15 +17,15 @@ adf_bank,wire_length_um,260697
 yreka_adf,bench_bits_read_per_cycle,1024
 yreka_adf,bench_latency_cycles,9
 yreka_adf,bench_lookup_sets_per_cycle,1
-yreka_adf,cell_area_um2,4449.58
+yreka_adf,cell_area_um2,4395.64
 yreka_adf,core_area_um2,155828
 yreka_adf,die_area_um2,157592
 yreka_adf,excepted_endpoints,0
 yreka_adf,exceptions,2
-yreka_adf,hold_slack_ns,0.00601
+yreka_adf,hold_slack_ns,0.009819
 yreka_adf,period_ns,0.909
-yreka_adf,power_mw,290.153
-yreka_adf,setup_slack_ns,0.016154
-yreka_adf,synth_cells,19483
+yreka_adf,power_mw,290.065
+yreka_adf,setup_slack_ns,0.020143
+yreka_adf,synth_cells,19515
 yreka_adf,timed_endpoints,25622
-yreka_adf,wire_length_um,1.49435e+06
+yreka_adf,wire_length_um,1.49625e+06

@@ -9,25 +9,28 @@ array. The 1,280-bit header vector passes beside it through two flop stages. It 
 top (`yreka_adf`). Tables are written over AXI4-Lite on a 550 MHz clock, in idle slots, so
 lookups never stall.
 
-![Top level of the fourth build (final database, 3161e41, before the AXI slave mend): eight banks around the spine, the spine shown by placement density](runs/yreka_adf_final.png)
+![Top level of the fifth build (final database): eight banks around the spine, the spine shown by placement density](runs/yreka_adf_final.png)
 
 ![Bank partition of the fifth build (final database; every figure equal to the fourth build's): four SRAMs, the logic in the middle column, the channels and the south strip](runs/adf_bank_final.png)
 
 The figures below come from the **fifth build** (`runs/fifth-build.rst`): both levels built
 from an empty `build/` on the RTL of 783516f, which mends the AXI slave's READY at the first
 edge of a core reset and the merge at an odd bank count, with the flow of 3161e41 and the top
-floorplan's odd-count change. A row that quotes another build names it.
+floorplan's odd-count change. The top's ECO, finish and sign-off ran in a second session on the
+same build folder, in a checkout at 912de89, whose RTL and flow are those of the first. A row that quotes another build names it.
 
 **The bank partition `adf_bank` passes the sign-off command** on this build: `make
 signoff-adf_bank SIGNOFF_FLAGS=--record` says SIGNOFF PASS, 28 checks passed and 6 not
 applicable, with the lock compared; every figure equals the fourth build's. Its scan, SLVT and
 utilization checks pass, and its correlation and stage-to-stage checks fail (below).
 
-**The top `yreka_adf` is not signed off.** On this build it is routed clean (0 markers; extracted SS setup +9.9 ps, FF hold +4.0 ps), under its ECO's margins, and its ECO was stopped unfinished at landing, so it has no final database and no whole sign-off run. The top of the fourth build, before the AXI slave mend, said SIGNOFF PASS, 29 passed (`runs/fourth-build.rst`); that layout does not hold the mend.
+**The top `yreka_adf` passes the sign-off command** on this build: `signoff run
+signoff/yreka_adf.toml --record` says SIGNOFF PASS, 29 passed, with the lock compared and the
+bank's run read by its levels check. Its flat timing, scan shift and SLVT checks pass.
 
-Neither level is therefore signed off, since that needs SIGNOFF PASS at every level and every
-project check passing on one run: the correlation check fails at the bank and at
-the top's route stage, and the stage-to-stage check fails at both levels.
+The design is still not signed off as the requirements define it, since that needs every
+project check to pass as well: the correlation check fails at both levels, and the
+stage-to-stage check fails at both levels (below, and `signoff/pending`).
 
 ## Targets and results
 
@@ -37,44 +40,44 @@ SIGNOFF PASS, 29 passed, before the AXI slave mend.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps (1.1 GHz), SS 0.63 V 100 C | bank: setup SS +80.0, TT +209.0, FF +237.0 ps; hold SS +27.5, TT +18.1, FF +10.3 ps, both modes; shift setup +4.74 ns (fifth build). Top: route stage, extracted, SS setup +9.9 ps, FF hold +4.0 ps in the stage report (fifth build); no whole run on this build | `signoff run` |
+| Core clock | 909 ps (1.1 GHz), SS 0.63 V 100 C | bank: setup SS +80.0, TT +209.0, FF +237.0 ps; hold SS +27.5, TT +18.1, FF +10.3 ps, both modes; shift setup +4.74 ns (fifth build). Top: setup SS +20.1, TT +125.5, FF +173.7 ps; hold SS +29.4, TT +17.3, FF +9.8 ps, both modes; shift setup +4.14 ns (fifth build) | `signoff run` |
 | Placed setup at SS | within about 5% of the period | bank +70.7 ps; top +62.9 ps (fifth build) | `make place-LEVEL` |
 | Setup and hold after the tree | met, 10 ps hold margin | bank SS +72.6 ps, 19,037 cells, SS skew 114.8 ps; top SS +21.5, FF hold +10.0 ps, 33,805 cells (fifth build) | `make clock-LEVEL` |
 | Setup and hold at global route | met | bank SS +2.0, FF hold -109.5 ps (one byte gate's clock net rerouted long by the last incremental reroute, `runs/fourth-build.rst`); top SS +18.4, FF hold +3.8 ps; no overflow at either level (fifth build) | `make groute-LEVEL` |
-| Extracted setup and hold | met | bank route stage SS +69.2, FF hold -65.8 ps, after the ECO +79.6 and +10.2 ps (fifth build). Top route stage SS +9.9, FF hold +4.0 ps; no ECO database (fifth build) | route and ECO stage reports |
-| Flat timing across the hierarchy | met in both modes, SS, TT, FF | not run on this build (the top has no final database). The fourth build passed: setup +18.05 ps, hold +5.98 ps | `make flat-timing` |
-| Detailed routing | no marker | bank: 15,449 markers after the first pass, none after the eighth; ECO route with 603 router markers on the ECO's nets, sign-off's routing check clean (fifth build). Top: 9,331 markers after the first pass, none after the ninth, 159.8 min for the stage on 10 threads (fifth build) | `make route-LEVEL`, `make eco-LEVEL` |
-| DRC and LVS | clean | bank: drc clean on its 36 of 130 windows, lvs clean (fifth build). Top: not run on this build; clean on the fourth build | `signoff run` |
-| Static IR drop | 0.7% in a bank, 1.8% top | bank 0.235% VDD, 0.248% VSS (fifth build); top not run on this build, 1.762% on the fourth | `signoff run` |
-| Clock slew at register pins | 60 ps at TT | bank 52.6 ps (fifth build); top not run on this build, 33.5 ps on the fourth | `signoff run` |
-| Port registers against their mean arrival | within 5% of the period (45.5 ps) | bank 40.6 ps at SS (fifth build); top not run on this build, 21.7 ps on the fourth | `signoff run` |
-| Signal slew and capacitance | 0.32 ns, Liberty limits | bank: electrical passes, worst 0.2778 ns at SS (fifth build); top not run on this build | `signoff run` |
+| Extracted setup and hold | met | bank route stage SS +69.2, FF hold -65.8 ps, after the ECO +79.6 and +10.2 ps (fifth build). Top route stage SS +9.9, FF hold +4.0 ps, after the ECO +18.0 and +9.9 ps (fifth build) | route and ECO stage reports |
+| Flat timing across the hierarchy | met in both modes, SS, TT, FF | passes: setup +20.59 ps (func SS), hold +5.10 ps (FF, both modes), no pin over its slew limit (fifth build) | `make flat-timing` |
+| Detailed routing | no marker | bank: 15,449 markers after the first pass, none after the eighth; ECO route with 603 router markers on the ECO's nets, sign-off's routing check clean (fifth build). Top: 9,331 markers after the first pass, none after the ninth, 159.8 min for the stage on 10 threads; ECO route of 81 nets clean after 5 passes, sign-off's routing check clean (fifth build) | `make route-LEVEL`, `make eco-LEVEL` |
+| DRC and LVS | clean | bank: drc clean on its 36 of 130 windows, lvs clean (fifth build). Top: drc clean on its 317 of 1,581 windows, lvs clean (fifth build) | `signoff run` |
+| Static IR drop | 0.7% in a bank, 1.8% top | bank 0.235% VDD, 0.248% VSS (fifth build); top 1.762% VDD, 1.540% VSS (fifth build) | `signoff run` |
+| Clock slew at register pins | 60 ps at TT | bank 52.6 ps, top 33.5 ps (fifth build) | `signoff run` |
+| Port registers against their mean arrival | within 5% of the period (45.5 ps) | bank 40.6 ps, top 24.8 ps, at SS (fifth build) | `signoff run` |
+| Signal slew and capacitance | 0.32 ns, Liberty limits | bank: electrical passes, worst 0.2778 ns at SS; top passes, worst 0.3103 ns at SS on a bank's configuration address input (fifth build) | `signoff run` |
 | Match result to operand bus | at most 9 cycles | 9 cycles in every bench run | `signoff run` |
 | Throughput | one lookup set, 1,024 bits, per cycle | 1.0 set and 1,024 bits per cycle | `signoff run` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (CI on 783516f, and the bank's fifth-build run) | `signoff run`; in CI |
-| Mutants | 85% of 30, 70% of 20 in control | bank 96.7% and 95.0% (fifth build); top 100% and 95.0% (CI on 783516f) | `signoff run`; in CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (both levels' fifth-build runs) | `signoff run`; in CI |
+| Mutants | 85% of 30, 70% of 20 in control | bank 96.7% and 95.0%; top 100% and 95.0% (fifth build) | `signoff run`; in CI |
 | Bank counts | the bench passes at 6, 7 and 8 banks | 12 of 12 runs at 6 and at 7 banks (783516f, `scripts/bank_count_sim.sh` in CI) | `make bank-count-sim`; in CI |
-| Gate-level runs | every run on both netlists | bank 24 of 24 (fifth build); top not run on this build | `signoff run` |
-| Logic proofs of the final netlists | equal to synthesis and RTL | bank: equiv, rtl, structure, crossings pass (fifth build); top not run on this build | `signoff run` |
-| Scan | every flop on a chain of at most 1,000, one clock a chain | bank 4 chains of 818, 3,272 flops shifted through on the final netlist; top with its banks 40 chains and 31,040 flops traced on its placement (fifth build); the top's shift simulation needs its final netlist and was not run | `make scan-chains-LEVEL`, `make scan-shift-LEVEL` |
+| Gate-level runs | every run on both netlists | bank 24 of 24, top 24 of 24 (fifth build) | `signoff run` |
+| Logic proofs of the final netlists | equal to synthesis and RTL | equiv, rtl, structure and crossings pass at both levels (fifth build) | `signoff run` |
+| Scan | every flop on a chain of at most 1,000, one clock a chain | bank 4 chains of 818, 3,272 flops shifted through on the final netlist; top with its banks 40 chains and 31,040 flops traced on its placement and shifted through the final netlists, 1,908 shift cycles (fifth build) | `make scan-chains-LEVEL`, `make scan-shift-LEVEL` |
 | Reset | no control output unknown after reset | passes on the RTL, from all-X | `scripts/reset_xcheck.sh`; in CI |
-| SLVT share | at most 32% of cells | bank 4.5% of 19,497 cells (fifth build); top not run on this build | `make slvt-LEVEL` |
+| SLVT share | at most 32% of cells | bank 4.5% of 19,497 cells, top 5.1% of 34,372 (fifth build) | `make slvt-LEVEL` |
 | Bank utilization | 53% | 53.7% of the core less SRAMs and halos at placement, 58.0% after the ECO (fifth build) | `make utilization-adf_bank`, ECO stage report |
 | Channels | at most 12 um | bank side channels 11.0 um (`scripts/check_floorplan.tcl` on the bank, in CI); top 5.18 um by the floorplan's construction (`flow/yreka_adf/floorplan.tcl`), not checked by a script | `scripts/check_floorplan.tcl` |
-| Outline | bank at most 12,020 um2, top 157,600 um2 | bank 12,019 um2 (fifth build); top 157,590 um2 (fourth build; the outline has not changed) | `signoff run` goals |
-| Power | reported | bank 30.98 mW at TT on the workload run (fifth build); top 290.2 mW (fourth build) | `signoff run` |
-| Estimates against extraction | capacitance within 5% on every layer with routed wire; 95% of nets over 50 um within 10% on each of the placement, clock-tree and global-route estimates | **missed.** bank: capacitance within 0.42%; global route 74.9% of 1,507 nets, placement 60.1% of 1,490 signal nets, clock tree 35.3% of 17 clock nets (fifth build). Top, on its route stage: capacitance within 2.7% on every layer with wire; global route 74.6% of 12,025 nets, placement 69.1% of 11,974 signal nets, clock tree 31.4% of 51 clock nets (fifth build) | `make correlation-LEVEL` |
-| Stage-to-stage slack | no endpoint worse by over 15 ps | **missed.** bank: 1 endpoint, cfg_rdata[8]_reg/D +266.3 ps after the tree to +2.0 ps at global route (fifth build). Top, to its route stage: 8 endpoints, all from placement to the tree, port paths among them the AXI slave's READY registers behind the `core_rst_n` pin (s_axi_awready_reg/D 242.9 to 21.5 ps the worst); none from the tree on (fifth build) | `make stage-slack-LEVEL` |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 passed, lock compared (fifth build). Top: no whole run on this build; SIGNOFF PASS, 29 passed, on the fourth build before the AXI slave mend | `signoff run` |
+| Outline | bank at most 12,020 um2, top 157,600 um2 | bank 12,019 um2 (fifth build); top 157,592 um2 (fifth build) | `signoff run` goals |
+| Power | reported | bank 30.98 mW, top 290.06 mW with its banks, at TT on the workload run (fifth build) | `signoff run` |
+| Estimates against extraction | capacitance within 5% on every layer with routed wire; 95% of nets over 50 um within 10% on each of the placement, clock-tree and global-route estimates | **missed.** bank: capacitance within 0.42%; global route 74.9% of 1,507 nets, placement 60.1% of 1,490 signal nets, clock tree 35.3% of 17 clock nets (fifth build). Top final: capacitance within 2.7% on every layer with wire; global route 74.6% of 12,046 nets, placement 69.2% of 11,995 signal nets, clock tree 31.4% of 51 clock nets (fifth build) | `make correlation-LEVEL` |
+| Stage-to-stage slack | no endpoint worse by over 15 ps | **missed.** bank: 1 endpoint, cfg_rdata[8]_reg/D +266.3 ps after the tree to +2.0 ps at global route (fifth build). Top: 8 endpoints, all from placement to the tree, port paths among them the AXI slave's READY registers behind the `core_rst_n` pin (s_axi_awready_reg/D 242.9 to 21.5 ps the worst); none from the tree on (fifth build) | `make stage-slack-LEVEL` |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 passed; top: SIGNOFF PASS, 29 passed; both with the lock compared (fifth build) | `signoff run` |
 
 Cell counts: a bank has 18,292 synthesized cells and 3,272 scan flops behind 176 byte gates
 and their 113 twins; 17,867 cells placed, 19,037 after its tree, 19,458 routed and 19,497
-after the ECO (fifth build). The top's own logic is 29,576 cells placed and 33,805 after its
-tree (fifth build).
+after the ECO (fifth build). The top's own logic is 29,576 cells placed, 33,805 after its
+tree, 34,290 routed and 34,372 after the ECO (fifth build).
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDC, with a
-manifest) were written by `make views` and read back by `make views-readback` on the fourth
-build, at both levels. They have not been written from the fifth build.
+manifest) were written by `make views` and read back by `make views-readback` on the fifth
+build, at both levels.
 
 ## What is closed and what is open
 
@@ -82,14 +85,14 @@ Closed: the specification, interface, integration and review documents; the refe
 the self-checking testbench, with coverage, mutants and the bench at 6 and 7 banks in CI; the
 full RTL at both levels; the constraints of both modes, with the SRAM's setup and hold checks
 derated by 10% like its arcs; the flow from RTL to GDS at both levels, with the ECO stage in
-the chain; the layer RC fitted to extraction (`make rc-fit`); the bank partition, with SIGNOFF
-PASS on the fifth build; the project's reset, scan chain and scan shift checks, in CI.
+the chain; the layer RC fitted to extraction (`make rc-fit`); both levels with SIGNOFF PASS on the fifth
+build, with flat timing, scan shift and SLVT passing; the project's reset, scan chain and scan
+shift checks, in CI.
 
 Open (`signoff/pending` lists each with its figure and cause):
-- The top's sign-off on the fifth build: its ECO from the routed database (`make image-yreka_adf`), finish, `make bumps-yreka_adf`, the whole run, flat timing, the shift simulation, SLVT, the hand-off views and the project checks on its final database.
 - Estimates against extraction, missed at both levels on each of the three delay estimates
-  (bank: global route 74.9%, placement 60.1%, clock tree 35.3%; top route stage: 74.6%, 69.1%,
-  31.4%; against 95%); the capacitance is met on every layer.
+  (bank: global route 74.9%, placement 60.1%, clock tree 35.3%; top: 74.6%, 69.2%, 31.4%;
+  against 95%); the capacitance is met on every layer.
   The per-net spread (wire over the SRAMs, detours, the layer a net takes) is beyond a per-layer
   or per-class figure; a trial fit of the resistance on the global route's own lengths raised
   the bank's global-route share to 87.3% and was not kept.
@@ -103,8 +106,7 @@ Open (`signoff/pending` lists each with its figure and cause):
   reads the database back, passes. Their cause inside the router is not traced.
 - The clock stage halves a wide byte along its longer side, which left one register across
   SRAM 1 from its half; the ECO stage gave it a clock buffer.
-- The release (`doc/release.rst`, v1.0), the hand-off views of the final run and the integration
-  notes' figures of that run.
+- The release v1.0 and its notes, not yet written, since it waits for the project checks above.
 - Mutant survivors (CI on 783516f): the top's draw leaves one in control logic
   (`rtl/adf_bank_config.sv` line 200, bank 6's `row_command` stuck at 1 in the logic of its row
   number register); the bank's draw leaves `bank_number[0]` inverted and `row_command` inverted
