@@ -360,8 +360,8 @@ Top registers
 
 STATUS bits 0 to 3 and ERROR_COUNT are updated at the edge that ends the cycle in which the
 packet is shown on ``op_``. When an increment and a write of ERROR_COUNT meet at one edge, the
-write wins. Bytes without a strobe keep their value from before that edge. A write of STATUS or
-ERROR_COUNT takes effect at edge h + 3, and a read returns their value in cycle h + 2, where h is
+write wins. Bytes without a strobe keep their value from before that edge. A write with no strobe
+set changes nothing. A write of STATUS or ERROR_COUNT takes effect at edge h + 3, and a read returns their value in cycle h + 2, where h is
 the last core cycle of its handshake. When a bit is set by an error and cleared by a write at one edge, it stays set. STATUS bit 4 is set at
 the edge where the timed-out access ends.
 
