@@ -63,6 +63,10 @@ if {[catch {
     set ::clock_tree_built 1
   }
   read_flow_sdc
+  if {$view eq "place"} {
+    # The placement stage's ideal clocks arrive at the level's predicted insertion.
+    predict_clock_arrival
+  }
   load_parasitics $view $odb_file $spef $corners
 
   set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]

@@ -28,3 +28,11 @@ set gate_cluster_um 10.0
 set gate_clone_span_um 20.0
 set cluster_buffer_reach 0.5
 set cluster_buffer_spacing_um 3.0
+
+# Clock arrival before the tree
+# Each clock's predicted insertion, nominal at the setup corner (ps), at which the placement
+# stage's ideal clocks arrive (predict_clock_arrival, flow/lib/session.tcl). The figures are
+# the mean register arrival that the fifth build's clock stage gave (core_clk 249.2 ps, read with
+# mean_clock_arrival on its database). The clock stage fails if its tree is further from them
+# than the tolerance (check_clock_insertion).
+set clock_insertion {core_clk 249}

@@ -94,6 +94,87 @@ proc read_flow_sdc {} {
   set_false_path -setup -to [get_ports scan_out*]
 }
 
+# Clock arrival before the tree
+# Placement times ideal clocks. From the tree on, the SDC's port delays count from the late
+# arrival of the register nearest the mean clock arrival (at_mean_arrival), and an input
+# port's register captures at its own early arrival, so an input port path loses the derate
+# span of the insertion from placement to the tree, and a path from one clock's port to the
+# other clock's registers the difference of the two insertions as well. On the top of the
+# fifth build, laid out with ideal clocks at zero, the AXI READY registers, captured on
+# cfg_clk from the core_rst_n pin, lost about 100 ps of their 221 ps that way, and the
+# match-result paths into the lookup about 90 ps.
+# So the placement stage, and any view of it, gives each clock its level's predicted
+# insertion (clock_insertion: nominal at the setup corner, in the level's settings): every
+# register clock pin arrives at that figure, and the ports, which count from the clock's
+# own latency, arrive at it raised by the SDC's derate span (late less early) when they
+# launch. Output ports capture at the figure itself, because OpenSTA times an output delay
+# with a reference pin from that register's late arrival, as its launching register's.
+# The clock stage compares the tree it builds with the prediction (check_clock_insertion).
+proc sdc_derate_span {} {
+  set channel [open $::sdc_file]
+  set text [read $channel]
+  close $channel
+  foreach side {early late} {
+    if {![regexp -line "^set_timing_derate -$side -cell_delay -net_delay (\\S+)\\s*\$" $text -> value($side)]} {
+      error "$::sdc_file sets no $side derate of cell and net delays"
+    }
+  }
+  return [expr {$value(late) - $value(early)}]
+}
+
+proc predict_clock_arrival {} {
+  if {![info exists ::clock_insertion]} {
+    error "the level's settings give no clock_insertion"
+  }
+  set span [sdc_derate_span]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $::clock_insertion $name]} {
+      error "clock_insertion gives no figure for $name"
+    }
+    if {[$clock is_propagated]} {
+      error "$name is propagated; the predicted arrival is for ideal clocks"
+    }
+    set insertion [dict get $::clock_insertion $name]
+    set_clock_latency -min $insertion $clock
+    set_clock_latency -max [expr {$insertion * (1.0 + $span)}] $clock
+    set pins [all_registers -clock $name -clock_pins]
+    if {[llength $pins] > 0} {
+      set_clock_latency -clock $name $insertion $pins
+    }
+    puts [format "timing: %s predicted at %.1f ps, its ports launch at %.1f ps (%d clock pins)" \
+      $name $insertion [expr {$insertion * (1.0 + $span)}] [llength $pins]]
+  }
+}
+
+# The clock stage's check of the prediction: each clock's mean register arrival on the built
+# tree, nominal at the setup corner (mean_clock_arrival, read through the SDC), may differ
+# from clock_insertion by at most this share of it. A port path moves by the derate span of
+# the error, a path between the clocks by the error itself.
+set clock_insertion_tolerance 0.10
+
+proc check_clock_insertion {report} {
+  set out [open $report w]
+  puts $out "Predicted and built clock insertion at $::setup_corner, nominal (ps)"
+  puts $out [format "  %-10s %10s %10s %10s" clock predicted built difference]
+  set misses {}
+  dict for {name predicted} $::clock_insertion {
+    set built [mean_clock_arrival $name $::setup_corner]
+    set difference [expr {$built - $predicted}]
+    puts $out [format "  %-10s %10.1f %10.1f %+10.1f" $name $predicted $built $difference]
+    puts [format "clock: %s insertion %.1f ps built, %.1f ps predicted" $name $built $predicted]
+    if {abs($difference) > $::clock_insertion_tolerance * $predicted} {
+      lappend misses $name
+    }
+  }
+  puts $out [format "Tolerance %.0f%% of the prediction" [expr {100 * $::clock_insertion_tolerance}]]
+  close $out
+  if {[llength $misses] > 0} {
+    error "the tree's insertion of [join $misses {, }] is more than\
+      [expr {round(100 * $::clock_insertion_tolerance)}]% from clock_insertion, see $report"
+  }
+}
+
 proc open_stage {name corners} {
   read_kit_liberty $corners
   read_db $::build_dir/$name.odb

@@ -21,6 +21,7 @@ foreach line [split $sdc_log \n] {
 set_project_rc
 set_dont_use_cells
 set_level_layers
+predict_clock_arrival
 
 # Global placement as in the place stage
 remove_buffers

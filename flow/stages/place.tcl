@@ -3,6 +3,7 @@ source flow/lib/session.tcl
 source flow/lib/scan.tcl
 
 open_stage 3_power [list $setup_corner $hold_corner]
+predict_clock_arrival
 
 # Buffers
 # ABC's buffers are taken out so that repair can buffer from placed wires, and every port

@@ -38,3 +38,11 @@ set place_density 0.35
 # scan_in[32], and the cfg_clk flops one chain on scan_in[39].
 set scan_chains {{core_clk 7 32} {cfg_clk 1 39}}
 set scan_strip 10.0
+
+# Clock arrival before the tree
+# Each clock's predicted insertion, nominal at the setup corner (ps), at which the placement
+# stage's ideal clocks arrive (predict_clock_arrival, flow/lib/session.tcl). The figures are
+# the mean register arrival that the fifth build's clock stage gave (core_clk 636.0 ps and cfg_clk 625.9 ps, read with
+# mean_clock_arrival on its database). The clock stage fails if its tree is further from them
+# than the tolerance (check_clock_insertion).
+set clock_insertion {core_clk 636 cfg_clk 626}
