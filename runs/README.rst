@@ -414,6 +414,24 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
      - 0
      - 0 router markers (9 passes: 9,331, 946, 586, 45, 6, 5, 5, 1, 0; 159.8 min for the stage on 10 threads); ECO route of 81 nets clean after 5 passes (2,543, 748, 737, 7, 0; 112.4 min on 10 threads)
      - 8.7%, 34,372 cells after the ECO
+   * - top, flow of 68b01df, trial on the fifth build's bank views and ``3_power.odb`` (`sixth-build`_)
+     - yreka_adf
+     - global route
+     - +22.5 at global route (+40.2 after the tree, +60.3 placed)
+     - 0
+     - +4.6 at FF at global route (+9.9 after the tree)
+     - 0
+     - not run
+     - 8.5% after the tree, 33,922 cells
+   * - bank, flow of 68b01df (`sixth-build`_)
+     - adf_bank
+     - global route; route running when recorded
+     - -145.3 at global route, 34 endpoints behind one rerouted buffer (+57.4 after the tree, +65.7 placed)
+     - -1,805.5
+     - -1.3 at FF at global route (+10.0 after the tree)
+     - 0
+     - not yet
+     - 53.9% placed, 19,271 cells after the tree
 
 .. _top-route-calibration: top-route-calibration.rst
 .. _top-bank-pin-slew: top-bank-pin-slew.rst
@@ -437,3 +455,4 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
 .. _third-build: third-build.rst
 .. _fourth-build: fourth-build.rst
 .. _fifth-build: fifth-build.rst
+.. _sixth-build: sixth-build.rst

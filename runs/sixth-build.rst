@@ -1,0 +1,109 @@
+Sixth build: placement at the predicted clock arrival, hold repair under a setup guard
+=====================================================================================
+
+The fifth build's top lost 221 ps of setup slack on the AXI READY registers between placement
+and the tree (``s_axi_awready_reg/D`` +242.92 to +21.48 ps, the worst of its 8 stage-to-stage
+endpoints). Reading the two stages' paths (``report_checks -format full_clock_expanded`` on
+``4_place.odb`` and ``5_clock.odb`` of the fifth build) split that loss in two:
+
+- 100 ps from the clock. At placement both clocks were ideal at zero. After the tree the
+  ``core_rst_n`` input delay counts from the reference register ``hv_out[702]_reg`` at its late
+  arrival, 683.0 ps, while ``s_axi_awready_reg`` captures on cfg_clk at its early arrival,
+  582.9 ps. The match-result path into ``u_lookup.select_q[37]_reg`` lost 90 ps the same way
+  (683.0 against 592.7 ps).
+- 125 ps from hold buffers. The clock stage's hold repair put five buffers (``hold32159``,
+  ``hold30885``, ``hold32160`` before the port buffer ``input674``, ``hold30886`` after it,
+  ``hold31276``) on the pin's shared net, for ``core_rst_n_q_reg``, whose capture is 60 ps after
+  the reference at FF. Its guard on setup was zero, so it spent the READY registers' slack down
+  to +21.5 ps. The match-result path took six buffers, 175 ps.
+
+The other five endpoints have other causes. ``req_valid[0]_reg/D``, ``req_valid[3]_reg/D`` and
+``u_lookup.request_error[1]_reg/D`` are register paths launched by gated ``overhead`` registers,
+which the tree clocks one gate delay after the free ones (716.0 against 591.0 ps at SS).
+``hv_out[441]`` is an output port whose launching register's QN got the scan input of
+``op_data[7]_reg`` when the clock stage restitched the chains by leaf: 39.3 fF and 243.5 ps of
+clock-to-output, against 3.2 fF and 71.5 ps at placement. ``g_bank[7].u_bank/cfg_wstrb[3]`` is
+a bank input whose launching register's QN load went from 3.3 to 9.0 fF in the same restitch.
+
+Flow change (68b01df): the placement stage gives each clock its level's predicted insertion
+(``clock_insertion``: top core_clk 636 ps and cfg_clk 626 ps, bank core_clk 249 ps, the
+fifth build's mean register arrival at SS, nominal). Input ports launch at that figure times
+1.10, the SDC's derate span. The clock stage fails if its tree's mean is more than 10% from
+the prediction. Its two hold repairs keep every endpoint's setup slack at 45 ps, which is
+placement's margin less the 15 ps rule. On the fifth build's ``4_place.odb``, read again with
+the prediction (a probe session, not a stage), ``u_lookup.select_q[37]_reg/D`` went from +300.4
+to +236.8 ps and ``s_axi_awready_reg/D`` from +242.9 to +169.3 ps. Register paths and output
+ports kept their slack, and the WNS stayed at +62.9 ps.
+
+Trial of the top on the fifth build's bank
+------------------------------------------
+
+This trial ran in a scratch worktree at 68b01df on 5 threads (4 for global routing). It used the
+fifth build's ``3_power.odb`` and the fifth build's bank views (``abstract_place`` and
+``abstract``), with ``flow/stages/place.tcl``, ``clock.tcl`` and ``global_route.tcl`` run
+directly. Stage-to-stage figures come from ``LEVEL=yreka_adf STAGE_VIEWS=... tclsh
+scripts/stage_slack.tcl`` in that worktree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - fifth build
+     - trial
+   * - placement WNS at SS
+     - +62.9
+     - +60.3, 29,569 cells
+   * - tree: setup SS, hold FF
+     - +21.5, +10.0
+     - +40.2, +9.9; 33,922 cells, 3,373 hold buffers
+   * - insertion predicted and built (nominal, SS)
+     - none
+     - core_clk 636.0 and 637.0, cfg_clk 626.0 and 625.9 ps
+   * - global route: setup SS, hold FF
+     - +18.4, +3.8
+     - +22.5, +4.6; no overflow
+   * - placement to tree: endpoints below 45 ps
+     - 8
+     - 3: ``req_valid[0]_reg/D`` 60.34 to 40.20, ``req_row[29]_reg/D`` 68.58 to 43.73,
+       ``u_lookup.request_error[1]_reg/D`` 71.63 to 44.78 ps
+   * - tree to global route: endpoints below 25 ps
+     - 0
+     - 2: ``req_valid[0]_reg/D`` 40.20 to 22.54, ``req_row[29]_reg/D`` 43.73 to 24.79 ps
+
+In the trial the READY and match-result endpoints met the rule:
+
+- ``s_axi_awready_reg/D``: +167.61 ps placed, +67.18 ps after the tree.
+- ``s_axi_arready_reg/D``: +146.39 and +77.36 ps.
+- ``u_lookup.select_q[37]_reg/D``: +237.93 and +66.85 ps.
+
+``hv_out[441]`` went from +240.57 to +258.92 ps and ``g_bank[7].u_bank/cfg_wstrb[3]`` from
++331.83 to +178.18 ps. All the remaining endpoints are the gated-register paths. In the fifth
+build ``req_valid[0]_reg/D`` reached +39.57 ps after the tree, below the clock stage's 40 ps
+margin, so the rule did not hold it at global route. Here it reaches +40.20 ps, and global
+route moves every clock arrival about 50 ps earlier and its common path 11 ps shorter: capture
+591.0 to 544.7 ps, launch 715.9 to 662.8 ps, reconvergence credit 55.1 to 43.8 ps.
+
+The new layout
+--------------
+
+``make -j2 THREADS=5 image-adf_bank abstract-adf_bank abstract-place-adf_bank clock-yreka_adf``
+runs from the build folder of the fifth build at 68b01df. Floorplan and power rerun because
+``flow/lib/session.tcl`` is an input of every stage. When this record was written, the figures
+were as follows:
+
+- Bank placement: +65.7 ps, 17,884 cells, 53.9%.
+- Bank tree: SS +57.4, FF hold +10.0 ps, 19,271 cells. Insertion built 247.1 ps against 249.0
+  ps predicted.
+- Bank stage-to-stage, placement to tree: PASS. 7,878 endpoints met 60 ps and the lowest
+  reached +57.38 ps.
+- Bank global route: SS -145.3 ps, TNS -1,805.5 ps, FF hold -1.3 ps, no overflow. After its
+  second repair round the setup was +29.8 ps, and the last incremental reroute (7,711 nets)
+  made the 34 violations. All of them are ``row_format`` registers on the fanout of
+  ``lookup_format[0]_reg``, whose buffer ``place4361`` (30 loads, 34.0 fF) has a delay of
+  477.3 ps at SS. This is the fifth build's bank miss again: its pending row gives the global
+  route's last reroute as the cause, and it is not mended.
+- Top placement: +61.4 ps, 29,536 cells.
+
+The bank's route, ECO and views, and the top's tree, routes, ECO and both sign-off runs had
+not finished when this record was written.
