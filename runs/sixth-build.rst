@@ -102,8 +102,38 @@ were as follows:
   made the 34 violations. All of them are ``row_format`` registers on the fanout of
   ``lookup_format[0]_reg``, whose buffer ``place4361`` (30 loads, 34.0 fF) has a delay of
   477.3 ps at SS. This is the fifth build's bank miss again: its pending row gives the global
-  route's last reroute as the cause, and it is not mended.
+  route's last reroute as the cause.
 - Top placement: +61.4 ps, 29,536 cells.
 
-The bank's route, ECO and views, and the top's tree, routes, ECO and both sign-off runs had
-not finished when this record was written.
+That bank global route was then routed in detail (0 router markers, 4,421 s on 5 threads,
+extracted SS -109.1 ps, TNS -590.8 ps, FF hold +6.7 ps), and its ECO was stopped. Neither is
+kept.
+
+Repair after the last reroute
+-----------------------------
+
+At b8a04d0 the global-route stage repairs again while setup at SS is below its 20 ps margin or
+hold at FF below 0, for up to two more rounds (``reports/global_route_rounds.rpt``). The bank's
+global route, rerun with it (``make groute-adf_bank THREADS=8``, 828 s), is the same as before
+to the second round and then takes one more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After
+     - SS setup WNS (ps)
+     - FF hold WNS (ps)
+   * - repair round 1
+     - +29.8
+     -
+   * - repair round 2 and its reroute
+     - -145.3
+     - -1.3
+   * - repair round 3 and its reroute
+     - +28.8
+     - +10.2
+
+The stage-to-stage check up to global route (``LEVEL=adf_bank STAGE_VIEWS="place clock
+global_route" tclsh scripts/stage_slack.tcl``, 3 threads) passes: placement to tree 0
+endpoints (lowest +57.38 ps), tree to global route 0 endpoints (lowest +28.83 ps).
