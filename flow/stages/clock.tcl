@@ -467,14 +467,13 @@ reload_flow_sdc {estimate_parasitics -placement}
 check_clock_insertion $report_dir/clock_insertion.rpt
 
 # Repair
-# Hold buffers may not take an endpoint's setup slack below the placement margin less the
-# stage-to-stage rule (hold_setup_guard), which the stage-to-stage check holds any endpoint
-# that met placement's margin to. Unguarded, the hold buffers that one late register needed
-# went on the shared net of its input pin: on the top of the fifth build the core_rst_n pin
-# took five, 125 ps at SS, for core_rst_n_q_reg, and the AXI READY registers behind the same
-# pin lost them from their setup slack, down to +21.5 ps.
-repair_timing -setup -setup_margin $setup_margin(clock)
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
+# Hold buffers may not take an endpoint's setup slack below the setup repair target. Unguarded,
+# the hold buffers that one late register needed went on the shared net of its input pin: on
+# the top of the fifth build the core_rst_n pin took five, 125 ps at SS, for core_rst_n_q_reg,
+# and the AXI READY registers behind the same pin lost them from their setup slack, down to
+# +21.5 ps.
+repair_timing -setup -setup_margin $setup_repair(clock)
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_repair(clock)
 
 # Legal placement
 # Legalizing the hold cells moves their neighbours and took about 5 ps from FF hold, so hold
@@ -482,7 +481,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_repair(clock)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

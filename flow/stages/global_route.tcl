@@ -73,8 +73,8 @@ if {[info exists repair_design_margins]} {
 foreach round {1 2} {
   global_route -start_incremental
   repair_design {*}$design_args
-  repair_timing -setup -setup_margin $setup_margin(route)
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $setup_repair(route)
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_repair(route)
   detailed_placement
   if {$round == 1} {
     optimize_mirroring
@@ -89,29 +89,30 @@ foreach round {1 2} {
 # Repair after the last reroute
 # Each round's incremental reroute can take a net the repair has just met round a congested
 # patch: on the bank of the sixth build the second round's reroute left 34 endpoints behind
-# one buffer whose input wire went from within the margin to 477 ps at SS. While the stage
-# misses its setup margin at the setup corner, or hold at the hold corner, up to two more
-# rounds repair what the reroute left; each reroutes only the nets that its own repair
-# changed.
+# one buffer whose input wire went from within the margin to 477 ps at SS. While setup at
+# the setup corner is below the rule's floor for endpoints that met the tree's margin, or hold
+# at the hold corner below 0, up to two more rounds repair what the reroute left. Each
+# reroutes only the nets that its own repair changed.
 proc global_route_worst {corner side} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
 }
 set out [open $report_dir/global_route_rounds.rpt w]
+set setup_floor [expr {$setup_margin(clock) - $stage_rule_ps}]
 puts $out "Repair rounds after the second, while setup at $setup_corner is below\
-  $setup_margin(route) ps or hold at $hold_corner below 0 ps"
+  $setup_floor ps or hold at $hold_corner below 0 ps"
 set round 2
 while {$round < 4} {
   set setup_wns [global_route_worst $setup_corner max]
   set hold_wns [global_route_worst $hold_corner min]
   puts $out [format "after round %d: setup WNS %.1f ps, hold WNS %.1f ps" $round $setup_wns $hold_wns]
-  if {$setup_wns >= $setup_margin(route) && $hold_wns >= 0} {
+  if {$setup_wns >= $setup_floor && $hold_wns >= 0} {
     break
   }
   incr round
   global_route -start_incremental
   repair_design {*}$design_args
-  repair_timing -setup -setup_margin $setup_margin(route)
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $setup_repair(route)
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_repair(route)
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -verbose \
