@@ -879,7 +879,10 @@ advance.
 
 The rule that goes with it is that no endpoint that met its stage's margin fails by more than 15
 ps at the next stage. Because the margins step down by 20 ps, an endpoint that keeps to the rule
-still meets the next margin with 5 ps to spare.
+still meets the next margin with 5 ps to spare. The tree and global-route stages repair setup to
+the rule's floor plus 5 ps (50 and 30 ps) where that lies above their own margin, since an
+endpoint that the tree took from above 60 ps to between 40 and 45 ps meets the tree's margin
+and still breaks the rule.
 
 IR drop
 ~~~~~~~

@@ -425,13 +425,58 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
      - 8.5% after the tree, 33,922 cells
    * - bank, flow of 68b01df (`sixth-build`_)
      - adf_bank
-     - global route; route running when recorded
+     - global route (its route, 0 markers, -109.1 extracted, and a stopped ECO not kept)
      - -145.3 at global route, 34 endpoints behind one rerouted buffer (+57.4 after the tree, +65.7 placed)
      - -1,805.5
      - -1.3 at FF at global route (+10.0 after the tree)
      - 0
      - not yet
      - 53.9% placed, 19,271 cells after the tree
+   * - bank, flow of b8a04d0, a third global-route repair round (`sixth-build`_)
+     - adf_bank
+     - ECO and sign-off, SIGNOFF PASS 28 passed (not recorded)
+     - +57.6 after the ECO (+28.8 at global route, +57.8 extracted)
+     - 0
+     - +10.4 at FF after the ECO (+10.2 at global route)
+     - 0
+     - 0 markers
+     - 59.1% routed, 20,129 cells after the ECO
+   * - top on that bank, flow of b8a04d0 (`sixth-build`_)
+     - yreka_adf
+     - global route (route stopped); 14 endpoints from placement to the tree
+     - +26.2 at global route after 3 rounds (+39.9 after the tree)
+     - 0
+     - +10.0 at FF at global route (+9.9 after the tree)
+     - 0
+     - not run
+     - 8.5% after the tree, 33,845 cells
+   * - top, trial of the repair targets of 4b03bc9 on the same placement and bank (`sixth-build`_)
+     - yreka_adf
+     - global route; stage-to-stage 0 and 0 endpoints
+     - +34.4 at global route (+50.4 after the tree)
+     - 0
+     - +1.2 at FF at global route (+9.9 after the tree)
+     - 0
+     - not run
+     - 33,854 cells after the tree
+   * - bank, flow of 4b03bc9, seventh build (`seventh-build`_)
+     - adf_bank
+     - ECO, finish and views; stage-to-stage passes
+     - +64.5 after the ECO (+49.5 at global route, +64.7 extracted)
+     - 0
+     - +10.1 at FF after the ECO (+6.7 extracted)
+     - 0
+     - 0 markers
+     - 58.8% routed, 19,976 cells routed
+   * - top, flow of 4b03bc9, seventh build (`seventh-build`_)
+     - yreka_adf
+     - global route; stage-to-stage 0 and 0 endpoints to global route
+     - +30.0 at global route after 2 rounds (+50.5 after the tree, +61.4 placed)
+     - 0
+     - +3.3 at FF at global route (+9.9 after the tree)
+     - 0
+     - not run
+     - 8.6% after the tree, 34,204 cells
 
 .. _top-route-calibration: top-route-calibration.rst
 .. _top-bank-pin-slew: top-bank-pin-slew.rst
@@ -456,3 +501,4 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
 .. _fourth-build: fourth-build.rst
 .. _fifth-build: fifth-build.rst
 .. _sixth-build: sixth-build.rst
+.. _seventh-build: seventh-build.rst

@@ -1,5 +1,5 @@
 Sixth build: placement at the predicted clock arrival, hold repair under a setup guard
-=====================================================================================
+======================================================================================
 
 The fifth build's top lost 221 ps of setup slack on the AXI READY registers between placement
 and the tree (``s_axi_awready_reg/D`` +242.92 to +21.48 ps, the worst of its 8 stage-to-stage
@@ -137,3 +137,88 @@ to the second round and then takes one more:
 The stage-to-stage check up to global route (``LEVEL=adf_bank STAGE_VIEWS="place clock
 global_route" tclsh scripts/stage_slack.tcl``, 3 threads) passes: placement to tree 0
 endpoints (lowest +57.38 ps), tree to global route 0 endpoints (lowest +28.83 ps).
+
+The bank and top on that global route
+-------------------------------------
+
+From the bank's new global route, ``make finish-adf_bank THREADS=12`` and ``make -j3
+abstract-adf_bank THREADS=4`` gave the bank below. Its sign-off (``make signoff-adf_bank
+SIGNOFF_JOBS=3``) said SIGNOFF PASS, 28 passed, with the lock compared (setup +57.6 ps, hold
++10.4 ps, cell area 3,055.66 um2). Those figures were not kept in ``runs/signoff.csv``, because
+the bank is built again on the repair targets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bank stage
+     - SS setup WNS (ps)
+     - FF hold WNS (ps)
+   * - detailed route, extracted (0 markers, 2,150 s)
+     - +57.8
+     - +4.9
+   * - ECO, full repair, 2 rounds (0 markers)
+     - +57.6
+     - +10.4
+
+The top's tree (``make route-yreka_adf THREADS=11``) was built at 648.1 ps for core_clk and
+650.8 ps for cfg_clk against 636 and 626 ps predicted (within the 10% check), SS +39.9 ps, FF
+hold +9.9 ps. Its global route needed the third round as well: +26.8 ps after the first round,
+-1.6 ps (FF hold -1.8 ps) after the second, +26.2 ps (FF hold +10.0 ps) after the third, no
+overflow. The stage-to-stage check up to global route (``STAGE_VIEWS="place clock
+global_route"``, 2 threads) failed at 14 endpoints from placement to the tree and passed from
+the tree to global route (lowest +26.21 ps):
+
+.. code-block:: text
+
+   39.94 <- 68.36  u_lookup.request_error[1]_reg/D
+   41.00 <- 63.13  req_valid[0]_reg/D
+   41.43 <- 247.38  g_bank[3].u_bank/cfg_wdata[14]
+   42.67 <- 229.33  g_bank[3].u_bank/cfg_wdata[31]
+   42.83 <- 61.38  req_valid[1]_reg/D
+   43.15 <- 236.19  hv_out[329]
+   ...             (4 more bank 3 inputs, req_valid[2], req_valid[3], error_count[24], [26])
+
+All 14 sit between the tree stage's 40 ps margin and the rule's 45 ps floor. The path into
+``g_bank[3].u_bank/cfg_wdata[14]`` has the same cells and wire after the tree as at placement
+(524 ps of data); it lost 72 ps to the built launch clock (708.3 against 636 ps) and 130 ps to
+the bank's capture (its clock pin is reached 412.7 ps in, early by the bank's own insertion, and
+the routed bank's view replaces the placed one). At +41.4 ps it was above the 40 ps that the
+stage repairs to, so the repair left it alone. The READY registers met the rule
+(``s_axi_awready_reg/D`` +57.16 ps after the tree, ``s_axi_arready_reg/D`` +67.36 ps).
+
+Repair targets
+--------------
+
+At 4b03bc9 the tree stage repairs setup to 50 ps and the global-route stage to 30 ps: the
+rule's floor for endpoints that met the stage before (60 - 15 and 40 - 15 ps) plus 5 ps. Their
+hold repairs keep setup at the same figure, and the extra global-route rounds run while setup
+is below 25 ps. The stage margins themselves are unchanged. A trial in a scratch worktree at
+2d18fbc with these edits, on the top's placement of this build and the bank views above (4
+threads, ``clock.tcl`` and ``global_route.tcl`` run directly), gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - repair to 40 and 20
+     - repair to 50 and 30
+   * - tree: SS setup, FF hold, cells
+     - +39.9, +9.9, 33,845
+     - +50.4, +9.9, 33,854
+   * - global route: SS setup, FF hold
+     - +26.2, +10.0 (3 rounds)
+     - +34.4, +1.2 (2 rounds)
+   * - placement to tree: endpoints, lowest
+     - 14, +39.94
+     - 0, +50.37
+   * - tree to global route: endpoints, lowest
+     - 0, +26.21
+     - 0, +34.37
+
+In the trial ``s_axi_awready_reg/D`` went +173.86, +52.78, +55.23 ps (placement, tree, global
+route) and ``s_axi_arready_reg/D`` +152.60, +62.99, +64.81 ps. The hold guard at global route
+leaves FF hold at +1.2 ps there, against +10.0 ps unguarded, so the route and ECO stages now
+repair more hold. The top's detailed route on the old targets was stopped, and both levels are
+built again from 4b03bc9 as the seventh build (``runs/seventh-build.rst``).

@@ -32,13 +32,16 @@ The design is still not signed off as the requirements define it, since that nee
 project check to pass as well: the correlation check fails at both levels, and the
 stage-to-stage check fails at both levels (below, and `signoff/pending`).
 
-**The flow has changed since the fifth build** (68b01df): placement times its ideal clocks at
-each level's predicted insertion, with input ports launching at its late arrival, and the clock
-stage's hold repair keeps setup slack at 45 ps (`flow/README.rst`, stage margins). No build on
-this flow has reached sign-off yet. The sixth build (`runs/sixth-build.rst`) has the bank
-through global route and the top through placement. A trial of the top on the fifth build's bank
-views, run through global route, kept the AXI READY and match-result port endpoints within the
-stage-to-stage rule. The figures below are the fifth build's unless a row names the sixth.
+**The flow has changed since the fifth build.** Placement times its ideal clocks at each
+level's predicted insertion, with input ports launching at its late arrival (68b01df). The
+global-route stage repairs again after its last reroute while setup is below 25 ps or hold
+below 0 (b8a04d0). The tree and global-route stages repair setup to 50 and 30 ps, the
+stage-to-stage floor plus 5 ps, and keep it there in their hold repair (4b03bc9;
+`flow/README.rst`, stage margins). No build on this flow has reached sign-off yet. The seventh
+build (`runs/seventh-build.rst`, flow of 4b03bc9) has the bank through its ECO, finish and the
+timing views that the top reads, where it passes the stage-to-stage check at every stage, and the top through global route
+(SS +30.0 ps, no overflow), where it passes the check from placement to the tree and from the tree to global route, the AXI READY registers at +69.99 ps or more after the tree. Its detailed route, ECO and both levels' sign-off on this flow are still to run. The sixth build (`runs/sixth-build.rst`) holds the steps that led there. The
+figures below are the fifth build's unless a row names another.
 
 ## Targets and results
 
@@ -75,7 +78,7 @@ SIGNOFF PASS, 29 passed, before the AXI slave mend.
 | Outline | bank at most 12,020 um2, top 157,600 um2 | bank 12,019 um2 (fifth build); top 157,592 um2 (fifth build) | `signoff run` goals |
 | Power | reported | bank 30.98 mW, top 290.06 mW with its banks, at TT on the workload run (fifth build) | `signoff run` |
 | Estimates against extraction | capacitance within 5% on every layer with routed wire; 95% of nets over 50 um within 10% on each of the placement, clock-tree and global-route estimates | **missed.** bank: capacitance within 0.42%; global route 74.9% of 1,507 nets, placement 60.1% of 1,490 signal nets, clock tree 35.3% of 17 clock nets (fifth build). Top final: capacitance within 2.7% on every layer with wire; global route 74.6% of 12,046 nets, placement 69.2% of 11,995 signal nets, clock tree 31.4% of 51 clock nets (fifth build) | `make correlation-LEVEL` |
-| Stage-to-stage slack | no endpoint worse by over 15 ps | **missed.** bank: 1 endpoint, cfg_rdata[8]_reg/D +266.3 ps after the tree to +2.0 ps at global route (fifth build); placement to tree passes on the sixth build's bank. Top: 8 endpoints, all from placement to the tree, among them the AXI slave's READY registers behind the `core_rst_n` pin (s_axi_awready_reg/D 242.9 to 21.5 ps the worst); none from the tree on (fifth build). Trial of the flow of 68b01df on the fifth build's bank: 3 gated-register endpoints from placement to the tree and 2 from the tree to global route, the READY registers within the rule (+167.6 to +67.2 ps) | `make stage-slack-LEVEL` |
+| Stage-to-stage slack | no endpoint worse by over 15 ps | **missed on the signed-off layout.** Fifth build: bank 1 endpoint (cfg_rdata[8]_reg/D +266.3 ps after the tree to +2.0 ps at global route); top 8 endpoints from placement to the tree, among them the AXI slave's READY registers behind the `core_rst_n` pin (s_axi_awready_reg/D 242.9 to 21.5 ps the worst). Seventh build (flow of 4b03bc9, not yet signed off): the bank passes every pair to extraction (lowest +57.38, +49.54, +64.70 ps); the top passes placement to tree and tree to global route (lowest +50.50 and +30.01 ps; s_axi_awready_reg/D +173.86, +69.99, +77.94 ps), its route not yet run | `make stage-slack-LEVEL` |
 | Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 passed; top: SIGNOFF PASS, 29 passed; both with the lock compared (fifth build) | `signoff run` |
 
 Cell counts: a bank has 18,292 synthesized cells and 3,272 scan flops behind 176 byte gates
@@ -104,14 +107,12 @@ Open (`signoff/pending` lists each with its figure and cause):
   The per-net spread (wire over the SRAMs, detours, the layer a net takes) is beyond a per-layer
   or per-class figure; a trial fit of the resistance on the global route's own lengths raised
   the bank's global-route share to 87.3% and was not kept.
-- Stage-to-stage: bank 1 endpoint (cfg_rdata[8]_reg/D), whose launching register's output net
-  the global route's last incremental reroute took round a congested patch of the configuration
-  rows after the last repair. On the sixth build's bank the same reroute left 34 endpoints at
-  global route (-145.3 ps), all behind one buffer. Top: 8 endpoints from placement to the tree
-  on the fifth build. Three are input port paths, which the flow of 68b01df mends. The other
-  five have causes of their own: three gated-register launches one gate delay late, and two
-  launching QNs that the tree stage's scan restitch gave a far scan input. The sixth build's
-  top routes, ECO, sign-off and project checks are still to run.
+- Stage-to-stage, missed on the fifth build at both levels (bank 1 endpoint, top 8). The flow
+  now predicts the clock arrival at placement, repairs again after the global route's last
+  reroute, and repairs the tree and global-route stages to the rule's floor plus 5 ps. On the
+  seventh build the bank passes every pair and the top passes up to global route. The top's
+  detailed route, ECO and views, the pair from global route to extraction, and both levels'
+  sign-off and project checks on that build are still to run.
 - The ECO's slew rescue reads nets that repair_design has split a moment before on their old
   extracted wire, and so can add buffers that nothing needs (8 of 9 on the fourth build's top).
 - The ECO's detailed route of its changed nets reports router markers on the nets that it made
