@@ -461,7 +461,7 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
      - 33,854 cells after the tree
    * - bank, flow of 4b03bc9, seventh build (`seventh-build`_)
      - adf_bank
-     - ECO, finish and views; stage-to-stage passes
+     - ECO, finish and views; stage-to-stage passes; SIGNOFF PASS 28 passed (not recorded)
      - +64.5 after the ECO (+49.5 at global route, +64.7 extracted)
      - 0
      - +10.1 at FF after the ECO (+6.7 extracted)

@@ -106,6 +106,8 @@ Not run yet
 The top's detailed route (about 160 minutes on 10 threads in the fifth build), its ECO and
 finish, the pair from global route to extraction at the top, the top's views, both levels'
 sign-off on this build, flat timing, scan shift, SLVT and correlation at the top. The bank's
-sign-off (``make signoff-adf_bank SIGNOFF_FLAGS=--record SIGNOFF_JOBS=3``) was still running
-when this record was written. Until both levels are signed off, the fifth build stays the
+sign-off (``make signoff-adf_bank SIGNOFF_FLAGS=--record SIGNOFF_JOBS=3``) said SIGNOFF PASS,
+28 passed, with the lock compared (setup +64.5 ps, hold +10.05 ps, cell area 3,042.7 um2, 15,970
+timed endpoints). Its figures were taken back out of ``runs/signoff.csv``, whose top rows are the
+fifth build's, until the top is signed off on this bank. Until both levels are signed off, the fifth build stays the
 layout that the README's sign-off figures come from.
