@@ -58,7 +58,8 @@ slvt-%: finish-%
 utilization-%: place-%
 	LEVEL=$* UTIL_INPUT=build/$*/4_place.odb $(PHYS_OPENROAD) scripts/utilization.tcl
 
-correlation-%: route-%
+# The check reads the level's 6_final database and SPEF, so it waits for the finish stage.
+correlation-%: finish-%
 	LEVEL=$* $(PHYS_OPENROAD) scripts/correlation.tcl
 
 # Layer RC fitted to both routed levels

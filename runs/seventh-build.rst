@@ -50,9 +50,12 @@ of the rule on a routed build):
 The two missing endpoints are scan inputs whose chain the tree stage restitched.
 
 The bank's ECO (full repair, two rounds, 0 router markers) ended at SS +64.5 ps and FF hold
-+10.1 ps, 1,747 s. ``make correlation-adf_bank THREADS=2`` on its route stage still fails:
-74.1% of 1,481 long nets within 10% on the global-route estimate, 59.3% on placement, 60.0% on
-the clock tree, against 95% (capacitance within 1.18% on every layer).
++10.1 ps, 1,747 s. ``make correlation-adf_bank THREADS=3`` on its final database still fails:
+75.1% of 1,469 long nets within 10% on the global-route estimate, 60.1% of 1,452 signal nets on
+placement, 41.2% of 17 clock nets on the clock tree, against 95% (capacitance within 0.96% on
+every layer). The check reads the level's ``6_final`` files while its make target waited only
+for the route stage, so an earlier run of it, before this bank's finish, had read the sixth
+build's final database (74.1%, 59.3% and 60.0%); the target now waits for the finish stage.
 
 Top
 ---
