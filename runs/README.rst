@@ -461,7 +461,7 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
      - 33,854 cells after the tree
    * - bank, flow of 4b03bc9, seventh build (`seventh-build`_)
      - adf_bank
-     - ECO, finish and views; stage-to-stage passes; SIGNOFF PASS 28 passed (not recorded)
+     - ECO, finish and views; stage-to-stage passes; SIGNOFF PASS 28 passed (not in runs/signoff.csv until the top is signed off on it)
      - +64.5 after the ECO (+49.5 at global route, +64.7 extracted)
      - 0
      - +10.1 at FF after the ECO (+6.7 extracted)
@@ -470,13 +470,13 @@ run's), and the stamp was renewed by hand for the committed inputs (runs/bank-ga
      - 58.8% routed, 19,976 cells routed
    * - top, flow of 4b03bc9, seventh build (`seventh-build`_)
      - yreka_adf
-     - global route; stage-to-stage 0 and 0 endpoints to global route
-     - +30.0 at global route after 2 rounds (+50.5 after the tree, +61.4 placed)
+     - ECO and finish; stage-to-stage 0, 0 and 2 endpoints (global route to extraction: bank 3 cfg_wdata[29] and [15])
+     - +10.4 after the ECO (-16.3 extracted, +30.0 at global route after 2 rounds, +50.5 after the tree, +61.4 placed)
+     - 0 after the ECO (-22.9 extracted)
+     - +9.2 at FF after the ECO (-4.4 extracted, +3.3 at global route, +9.9 after the tree)
      - 0
-     - +3.3 at FF at global route (+9.9 after the tree)
-     - 0
-     - not run
-     - 8.6% after the tree, 34,204 cells
+     - 0 markers (route 8,404 after the first pass, 0 after the fifth, 6,916 s on 12 threads; ECO 125 nets, 0 after the fifth pass, 5,746 s on 11 threads)
+     - 8.7% routed, 34,761 cells routed, 34,881 after the ECO
 
 .. _top-route-calibration: top-route-calibration.rst
 .. _top-bank-pin-slew: top-bank-pin-slew.rst

@@ -103,14 +103,145 @@ The fifth build's top failed the first pair at 8 endpoints and the sixth build's
 fourth build's, before the AXI slave took the ``core_rst_n`` pin, failed it at 5 and the second
 pair at 1.
 
+Top route and the pair from global route to extraction
+------------------------------------------------------
+
+``make route-yreka_adf THREADS=12`` routed the top in 6,916 s (detailed route 6,701 s): 8,404
+markers after the first pass, then 851, 495, 2 and 0. The route stage reads 34,761 cells, 5.0%
+SLVT, and extracted SS setup -16.3 ps (TNS -22.9 ps), FF hold -4.4 ps (TNS -6.8 ps).
+``make stage-slack-yreka_adf THREADS=4`` then read all four views:
+
+.. code-block:: text
+
+   view                 WNS  reported  seconds  database
+   place              61.38      61.4       49  build/yreka_adf/4_place.odb
+   clock              50.50      50.5       74  build/yreka_adf/5_clock.odb
+   global_route       30.01      30.0       82  build/yreka_adf/6_global.odb
+   extracted         -16.26     -16.3      164  build/yreka_adf/6_route.odb
+
+   pair                      margin     met missing     lowest  max loss  >15.0   fail
+   place to clock                60   12787       5      50.50    322.67   6762      0
+   clock to global_route         40   12787       0      30.01     57.70    559      0
+   global_route to extracted     20   12787       0     -16.26    100.99   1526      2
+         -16.26 ps after    53.49 ps  g_bank[3].u_bank/cfg_wdata[29]
+          -6.62 ps after    55.83 ps  g_bank[3].u_bank/cfg_wdata[15]
+
+The check fails at 2 endpoints, both from global route to extraction; neither is a port path.
+The AXI READY registers and ``select_q[37]`` keep their margin at every stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Endpoint (SS, ps)
+     - placement
+     - tree
+     - global route
+     - extracted
+   * - ``s_axi_awready_reg/D``
+     - +173.86
+     - +69.99
+     - +77.94
+     - +98.40
+   * - ``s_axi_arready_reg/D``
+     - +152.60
+     - +73.48
+     - +81.92
+     - +101.54
+   * - ``u_lookup.select_q[37]_reg/D``
+     - +237.87
+     - +89.97
+     - +103.11
+     - +114.10
+
+The path into ``g_bank[3].u_bank/cfg_wdata[29]`` was traced with ``report_checks`` on
+``6_global.odb`` (global-route estimate) and on ``6_route.odb`` with its SPEF, and the layers
+of its nets were read from the guides and the routed wires. It starts at ``cfg_wdata[29]_reg``
+in the west column and reaches bank 3 in the east through two wire repeaters and three
+placement buffers. The 69.8 ps that it loses split as follows: the launch clock arrives 40 ps
+earlier and the capture clock 38 ps earlier extracted, so the clocks cancel within 2 ps, and
+the data path is 68 ps slower. Almost all of that is in two nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 18 18
+
+   * - Net (driver)
+     - routed wire
+     - wire capacitance, estimate / extracted (fF)
+     - wire delay to the next buffer (ps)
+     - slew there (ps)
+   * - ``net30341`` (``wire30345``)
+     - M4 114.1, M3 10.0, M5 1.0 um, 9 vias
+     - 23.7 / 28.5
+     - 27.4 / 47.6
+     - 88.8 / 147.6
+   * - ``net30340`` (``wire30344``)
+     - M3 97.0, M2 32.5, M4 0.8 um, 32 vias
+     - 17.6 / 22.3
+     - 30.2 / 56.2
+     - 94.1 / 171.1
+
+Both nets follow their guides to within a few microns on each layer, and their SPEF
+resistance (2,543 and 4,597 ohm summed) is within 1% of the fitted layer and via resistance
+(``flow/lib/rc_fit.tcl``) applied to their routed lengths and vias. Their extracted wire capacitance is 20% and 27% above the estimate's, against the
+per-layer figures fitted on all nets (M3 0.129 fF/um at the top): these bus wires run beside
+others. The miss is the global-route estimate's spread on long nets, which the correlation
+check reports (below). The path into ``cfg_wdata[15]`` was not traced. The miss is not mended
+in this build.
+
+Top ECO, finish and project checks
+----------------------------------
+
+``make eco-yreka_adf THREADS=11`` started at SS -16.26 ps, FF hold -4.40 ps (guard 5.0 ps) and
+7 pins over a limit, so it ran its full repair: 4 slew buffers beside wire repeaters that drove
+290 to 320 ps, and 127 new, resized or moved cells with 125 nets routed again. The router came
+to 0 markers after its fifth pass (2,371 markers after the first, 812 after the second), 5,403
+s of the stage's 5,746 s. After the ECO: SS +10.4 ps, FF hold +9.2 ps, 34,881 cells, 0 markers;
+no second round. ``make image-yreka_adf THREADS=12`` wrote the final database and GDS in 319 s
+(34,881 cells, 5.0% SLVT, 8.7% utilization); its picture is ``runs/yreka_adf_final.png``.
+
+Project checks on the final top (``THREADS=6`` unless named):
+
+- ``make slvt-yreka_adf``: PASS, 5.0% of 34,881 cells.
+- ``make correlation-yreka_adf``: FAIL, 74.3% of 12,019 long nets within 10% on the
+  global-route estimate, 68.9% of 11,972 signal nets on placement, 31.9% of 47 clock nets on the
+  clock tree, against 95%; capacitance within 1.15% on every layer with wire.
+- ``make utilization-yreka_adf`` (placement): PASS, 7.6%, channels 5.13 to 5.18 um.
+- ``make scan-chains-yreka_adf`` (placement): PASS, 40 chains, 31,040 flops.
+- ``make pin-map-yreka_adf``: pin table regenerated.
+- ``make scan-shift-yreka_adf THREADS=4``: PASS, 40 chains, 31,040 flops, 1,908 shift cycles
+  (742 s).
+- ``make flat-timing THREADS=6``: FAIL. Setup and hold are met in both modes at SS, TT and FF
+  (func SS +10.95 ps, func FF hold +9.17 ps, shift FF hold +2.61 ps), but 2 pins are over their
+  slew limit at SS in both modes: ``g_bank[7].u_bank/hold7107/A`` 348.34 ps and
+  ``g_bank[7].u_bank/hold6343/A`` 329.62 ps against 320 ps, the hold buffers behind bank 7's
+  ``cfg_wdata[11]`` and ``cfg_wdata[9]`` inputs. The bank's timing view gives its input pins the
+  cell limit of 320 ps (``max_transition`` in ``adf_bank_SS.lib``), so the top repairs the pin to
+  that figure and leaves nothing for the bank's wire from the pin to its first buffer. That is
+  reasoned from the view; the pins' own slew at the top was not read. The fifth build passed this check at 310.3 ps.
+
+.. code-block:: text
+
+   session     setup WNS    setup TNS  hold WNS     hold TNS  setup in setup out   hold in  hold out   slew     worst seconds
+   func_SS         10.95         0.00     31.27         0.00     13.13     29.34    177.49     38.69      2    348.34     436
+   func_TT        115.81         0.00     18.63         0.00    207.35    266.82    112.46     23.09      1    322.01     514
+   func_FF        168.00         0.00      9.17         0.00    328.07    388.52     75.43     11.59      0      0.00     502
+   shift_SS      4184.44         0.00     24.45         0.00   4187.07   4184.44    114.09     38.69      2    348.34     468
+   shift_TT      4371.39         0.00     12.08         0.00   4401.07   4371.39     67.88     23.09      1    322.01     441
+   shift_FF      4479.08         0.00      2.61         0.00   4510.11   4479.08     40.62     11.59      0      0.00     457
+
 Not run yet
 -----------
 
-The top's detailed route (about 160 minutes on 10 threads in the fifth build), its ECO and
-finish, the pair from global route to extraction at the top, the top's views, both levels'
-sign-off on this build, flat timing, scan shift, SLVT and correlation at the top. The bank's
-sign-off (``make signoff-adf_bank SIGNOFF_FLAGS=--record SIGNOFF_JOBS=3``) said SIGNOFF PASS,
-28 passed, with the lock compared (setup +64.5 ps, hold +10.05 ps, cell area 3,042.7 um2, 15,970
-timed endpoints). Its figures were taken back out of ``runs/signoff.csv``, whose top rows are the
-fifth build's, until the top is signed off on this bank. Until both levels are signed off, the fifth build stays the
-layout that the README's sign-off figures come from.
+The top's sign-off run (``make bumps-yreka_adf``, then ``signoff run signoff/yreka_adf.toml -j 10
+--record``; 112 minutes on the fifth build, of which its routing check took 111) has not run on
+this build, so the top is not signed off on it. The bank's sign-off (``make signoff-adf_bank
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=3``, run again on 2026-12-25 on the same final bank) said
+SIGNOFF PASS, 28 passed, with the lock compared (setup +64.5 ps, hold +10.05 ps, cell area
+3,042.7 um2, 30.97 mW, 15,970 timed endpoints). Its figures were taken back out of
+``runs/signoff.csv``, whose top rows are the fifth build's, until the top is signed off on this
+bank. The bank's project checks on its final database pass: SLVT 4.4% of the cells, utilization
+53.7% at placement, scan chains and scan shift (4 chains of 818 flops, 1,908 shift cycles),
+and its views were written and read back with the GDS check passing. Until both levels are
+signed off, the fifth build stays the layout that the README's sign-off figures come from.

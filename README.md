@@ -9,9 +9,9 @@ array. The 1,280-bit header vector passes beside it through two flop stages. It 
 top (`yreka_adf`). Tables are written over AXI4-Lite on a 550 MHz clock, in idle slots, so
 lookups never stall.
 
-![Top level of the fifth build (final database): eight banks around the spine, the spine shown by placement density](runs/yreka_adf_final.png)
+![Top level of the seventh build (final database, not yet signed off): eight banks around the spine, the spine shown by placement density](runs/yreka_adf_final.png)
 
-![Bank partition of the fifth build (final database; every figure equal to the fourth build's): four SRAMs, the logic in the middle column, the channels and the south strip](runs/adf_bank_final.png)
+![Bank partition of the seventh build (final database, SIGNOFF PASS): four SRAMs, the logic in the middle column, the channels and the south strip](runs/adf_bank_final.png)
 
 The figures below come from the **fifth build** (`runs/fifth-build.rst`): both levels built
 from an empty `build/` on the RTL of 783516f, which mends the AXI slave's READY at the first
@@ -37,11 +37,16 @@ level's predicted insertion, with input ports launching at its late arrival (68b
 global-route stage repairs again after its last reroute while setup is below 25 ps or hold
 below 0 (b8a04d0). The tree and global-route stages repair setup to 50 and 30 ps, the
 stage-to-stage floor plus 5 ps, and keep it there in their hold repair (4b03bc9;
-`flow/README.rst`, stage margins). No build on this flow has reached sign-off yet. The seventh
-build (`runs/seventh-build.rst`, flow of 4b03bc9) has the bank through its ECO, finish and the
-timing views that the top reads, where it passes the stage-to-stage check at every stage and
-the sign-off command (SIGNOFF PASS, 28 passed, setup +64.5 ps, hold +10.05 ps), and the top through global route
-(SS +30.0 ps, no overflow), where it passes the check from placement to the tree and from the tree to global route, the AXI READY registers at +69.99 ps or more after the tree. Its detailed route, ECO and both levels' sign-off on this flow are still to run. The sixth build (`runs/sixth-build.rst`) holds the steps that led there. The
+`flow/README.rst`, stage margins). The seventh build (`runs/seventh-build.rst`, flow of
+4b03bc9) is laid out at both levels to GDS. Its bank passes the stage-to-stage check at every
+pair and the sign-off command (SIGNOFF PASS, 28 passed, setup +64.5 ps, hold +10.05 ps). Its top
+passes the check from placement to the tree and from the tree to global route (the AXI READY
+registers at +69.99 ps or more at every stage) and fails it from global route to extraction at
+2 endpoints, bank 3's `cfg_wdata[29]` and `[15]` inputs. The path into the first, the one
+traced, loses 68 ps on two long repeater nets whose extracted wire capacitance is 20 and 27%
+above the global-route estimate. After its ECO the top is
+at SS +10.4 ps and FF hold +9.2 ps with no router marker; its sign-off run has not been made on
+this build. The sixth build (`runs/sixth-build.rst`) holds the steps that led there. The
 figures below are the fifth build's unless a row names another.
 
 ## Targets and results
@@ -57,7 +62,7 @@ SIGNOFF PASS, 29 passed, before the AXI slave mend.
 | Setup and hold after the tree | met, 10 ps hold margin | bank SS +72.6 ps, 19,037 cells, SS skew 114.8 ps; top SS +21.5, FF hold +10.0 ps, 33,805 cells (fifth build) | `make clock-LEVEL` |
 | Setup and hold at global route | met | bank SS +2.0, FF hold -109.5 ps (one byte gate's clock net rerouted long by the last incremental reroute, `runs/fourth-build.rst`); top SS +18.4, FF hold +3.8 ps; no overflow at either level (fifth build) | `make groute-LEVEL` |
 | Extracted setup and hold | met | bank route stage SS +69.2, FF hold -65.8 ps, after the ECO +79.6 and +10.2 ps (fifth build). Top route stage SS +9.9, FF hold +4.0 ps, after the ECO +18.0 and +9.9 ps (fifth build) | route and ECO stage reports |
-| Flat timing across the hierarchy | met in both modes, SS, TT, FF | passes: setup +20.59 ps (func SS), hold +5.10 ps (FF, both modes), no pin over its slew limit (fifth build) | `make flat-timing` |
+| Flat timing across the hierarchy | met in both modes, SS, TT, FF | passes: setup +20.59 ps (func SS), hold +5.10 ps (FF, both modes), no pin over its slew limit (fifth build). Seventh build: **fails**, setup +10.95 ps and hold +2.61 ps met, 2 pins inside bank 7 behind its cfg_wdata[11] and [9] inputs over the 320 ps slew limit at SS (348.34 ps the worst) | `make flat-timing` |
 | Detailed routing | no marker | bank: 15,449 markers after the first pass, none after the eighth; ECO route with 603 router markers on the ECO's nets, sign-off's routing check clean (fifth build). Top: 9,331 markers after the first pass, none after the ninth, 159.8 min for the stage on 10 threads; ECO route of 81 nets clean after 5 passes, sign-off's routing check clean (fifth build) | `make route-LEVEL`, `make eco-LEVEL` |
 | DRC and LVS | clean | bank: drc clean on its 36 of 130 windows, lvs clean (fifth build). Top: drc clean on its 317 of 1,581 windows, lvs clean (fifth build) | `signoff run` |
 | Static IR drop | 0.7% in a bank, 1.8% top | bank 0.235% VDD, 0.248% VSS (fifth build); top 1.762% VDD, 1.540% VSS (fifth build) | `signoff run` |
@@ -78,8 +83,8 @@ SIGNOFF PASS, 29 passed, before the AXI slave mend.
 | Channels | at most 12 um | bank side channels 11.0 um (`scripts/check_floorplan.tcl` on the bank, in CI); top 5.18 um by the floorplan's construction (`flow/yreka_adf/floorplan.tcl`), not checked by a script | `scripts/check_floorplan.tcl` |
 | Outline | bank at most 12,020 um2, top 157,600 um2 | bank 12,019 um2 (fifth build); top 157,592 um2 (fifth build) | `signoff run` goals |
 | Power | reported | bank 30.98 mW, top 290.06 mW with its banks, at TT on the workload run (fifth build) | `signoff run` |
-| Estimates against extraction | capacitance within 5% on every layer with routed wire; 95% of nets over 50 um within 10% on each of the placement, clock-tree and global-route estimates | **missed.** bank: capacitance within 0.42%; global route 74.9% of 1,507 nets, placement 60.1% of 1,490 signal nets, clock tree 35.3% of 17 clock nets (fifth build). Top final: capacitance within 2.7% on every layer with wire; global route 74.6% of 12,046 nets, placement 69.2% of 11,995 signal nets, clock tree 31.4% of 51 clock nets (fifth build) | `make correlation-LEVEL` |
-| Stage-to-stage slack | no endpoint worse by over 15 ps | **missed on the signed-off layout.** Fifth build: bank 1 endpoint (cfg_rdata[8]_reg/D +266.3 ps after the tree to +2.0 ps at global route); top 8 endpoints from placement to the tree, among them the AXI slave's READY registers behind the `core_rst_n` pin (s_axi_awready_reg/D 242.9 to 21.5 ps the worst). Seventh build (flow of 4b03bc9, not yet signed off): the bank passes every pair to extraction (lowest +57.38, +49.54, +64.70 ps); the top passes placement to tree and tree to global route (lowest +50.50 and +30.01 ps; s_axi_awready_reg/D +173.86, +69.99, +77.94 ps), its route not yet run | `make stage-slack-LEVEL` |
+| Estimates against extraction | capacitance within 5% on every layer with routed wire; 95% of nets over 50 um within 10% on each of the placement, clock-tree and global-route estimates | **missed.** bank: capacitance within 0.42%; global route 74.9% of 1,507 nets, placement 60.1% of 1,490 signal nets, clock tree 35.3% of 17 clock nets (fifth build). Top final: capacitance within 2.7% on every layer with wire; global route 74.6% of 12,046 nets, placement 69.2% of 11,995 signal nets, clock tree 31.4% of 51 clock nets (fifth build). Seventh build, final: bank 75.1%, 60.1%, 41.2%, capacitance within 0.96%; top 74.3%, 68.9%, 31.9%, capacitance within 1.15% | `make correlation-LEVEL` |
+| Stage-to-stage slack | no endpoint worse by over 15 ps | **missed on the signed-off layout.** Fifth build: bank 1 endpoint (cfg_rdata[8]_reg/D +266.3 ps after the tree to +2.0 ps at global route); top 8 endpoints from placement to the tree, among them the AXI slave's READY registers behind the `core_rst_n` pin (s_axi_awready_reg/D 242.9 to 21.5 ps the worst). Seventh build (flow of 4b03bc9; bank SIGNOFF PASS, top not yet signed off): the bank passes every pair to extraction (lowest +57.38, +49.54, +64.70 ps); the top passes placement to tree and tree to global route (lowest +50.50 and +30.01 ps; s_axi_awready_reg/D +173.86, +69.99, +77.94, +98.40 ps extracted) and misses global route to extraction at 2 endpoints (g_bank[3].u_bank/cfg_wdata[29] +53.49 to -16.26 ps, cfg_wdata[15] +55.83 to -6.62 ps) | `make stage-slack-LEVEL` |
 | Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 passed; top: SIGNOFF PASS, 29 passed; both with the lock compared (fifth build) | `signoff run` |
 
 Cell counts: a bank has 18,292 synthesized cells and 3,272 scan flops behind 176 byte gates
@@ -111,9 +116,14 @@ Open (`signoff/pending` lists each with its figure and cause):
 - Stage-to-stage, missed on the fifth build at both levels (bank 1 endpoint, top 8). The flow
   now predicts the clock arrival at placement, repairs again after the global route's last
   reroute, and repairs the tree and global-route stages to the rule's floor plus 5 ps. On the
-  seventh build the bank passes every pair and the top passes up to global route. The top's
-  detailed route, ECO and views, the pair from global route to extraction, and both levels'
-  sign-off and project checks on that build are still to run.
+  seventh build the bank passes every pair; the top passes up to global route and misses from
+  global route to extraction at 2 bank 3 configuration-data inputs, where the global-route
+  estimate puts 20 to 27% too little capacitance on two long repeater nets of the path traced
+  (not mended).
+- Flat timing on the seventh build fails at 2 slew pins inside bank 7 (348.34 ps against 320
+  ps), behind inputs whose pin the bank's timing view lets the top drive at the full 320 ps.
+- The top's sign-off run on the seventh build has not been made; the README's sign-off figures
+  stay the fifth build's until it is.
 - The ECO's slew rescue reads nets that repair_design has split a moment before on their old
   extracted wire, and so can add buffers that nothing needs (8 of 9 on the fourth build's top).
 - The ECO's detailed route of its changed nets reports router markers on the nets that it made
