@@ -210,16 +210,26 @@ Project checks on the final top (``THREADS=6`` unless named):
 - ``make utilization-yreka_adf`` (placement): PASS, 7.6%, channels 5.13 to 5.18 um.
 - ``make scan-chains-yreka_adf`` (placement): PASS, 40 chains, 31,040 flops.
 - ``make pin-map-yreka_adf``: pin table regenerated.
+- ``make views-readback-yreka_adf THREADS=8``: the top's timing views at SS, TT and FF were
+  each written in a session of its own (1,835 and 1,750 s for FF and TT, which ran side by
+  side; SS ran first, and its stamp was written by hand with the hash that make computes after
+  the make that started it was stopped while the session went on to its end), then the views
+  and manifest (22 views) were written and read back, with the GDS check passing.
 - ``make scan-shift-yreka_adf THREADS=4``: PASS, 40 chains, 31,040 flops, 1,908 shift cycles
   (742 s).
 - ``make flat-timing THREADS=6``: FAIL. Setup and hold are met in both modes at SS, TT and FF
   (func SS +10.95 ps, func FF hold +9.17 ps, shift FF hold +2.61 ps), but 2 pins are over their
   slew limit at SS in both modes: ``g_bank[7].u_bank/hold7107/A`` 348.34 ps and
   ``g_bank[7].u_bank/hold6343/A`` 329.62 ps against 320 ps, the hold buffers behind bank 7's
-  ``cfg_wdata[11]`` and ``cfg_wdata[9]`` inputs. The bank's timing view gives its input pins the
-  cell limit of 320 ps (``max_transition`` in ``adf_bank_SS.lib``), so the top repairs the pin to
-  that figure and leaves nothing for the bank's wire from the pin to its first buffer. That is
-  reasoned from the view; the pins' own slew at the top was not read. The fifth build passed this check at 310.3 ps.
+  ``cfg_wdata[11]`` and ``cfg_wdata[9]`` inputs. A probe session on the final top with the
+  bank's SS view and the final SPEF reads the slew at the bank pins themselves as 348.09 and
+  329.09 ps, over the 320 ps that the view gives them: ``place25880`` (BUFx3) drives 32.6 fF
+  and 110 ps of wire into ``g_bank[7].u_bank/cfg_wdata[11]``, at the end of the same kind of
+  repeater chain as the stage-to-stage endpoints above. The ECO stage started with 7 pins over
+  a limit and reports no count after its route of the changed nets, so where these two came
+  back was not traced. On the fifth build this check passed, and sign-off's electrical
+  check read a bank's configuration input at 310.3 ps; on this build it can be expected to fail
+  on these two pins.
 
 .. code-block:: text
 

@@ -94,7 +94,7 @@ tree, 34,290 routed and 34,372 after the ECO (fifth build).
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDC, with a
 manifest) were written by `make views` and read back by `make views-readback` on the fifth
-build, at both levels.
+build, and again on the seventh build, at both levels.
 
 ## What is closed and what is open
 
@@ -121,7 +121,9 @@ Open (`signoff/pending` lists each with its figure and cause):
   estimate puts 20 to 27% too little capacitance on two long repeater nets of the path traced
   (not mended).
 - Flat timing on the seventh build fails at 2 slew pins inside bank 7 (348.34 ps against 320
-  ps), behind inputs whose pin the bank's timing view lets the top drive at the full 320 ps.
+  ps): the top drives bank 7's cfg_wdata[11] and [9] pins at 348.09 and 329.09 ps after its
+  ECO, which the sign-off command's electrical check can be expected to fail as well. They need
+  a scripted repair on the routed top before its sign-off run.
 - The top's sign-off run on the seventh build has not been made; the README's sign-off figures
   stay the fifth build's until it is.
 - The ECO's slew rescue reads nets that repair_design has split a moment before on their old
